@@ -1,0 +1,193 @@
+# TOOLS
+GATESYN   ?= gatesyn
+EQCHECK   ?= eqcheck
+LAYPNR    ?= laypnr
+POPPY     ?= poppy
+VERILATOR ?= verilator
+PYTHON    ?= python3
+THREADS   ?= 4
+BUILD     ?= build
+
+TOOLS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# KIT VIEWS
+# LVT comes first: the first Liberty sets the units, and of cells that tie a
+# constant or buffer a port, the first library's is taken. The SRAM and any
+# hardened view follow the kit's cells, because their Liberty is in ns and pF.
+ASAP7     := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+ASAP7_VTS := L R SL
+
+asap7_libs = $(foreach vt,$(ASAP7_VTS),\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+SYNTH_LIBS := $(call asap7_libs,SS) $(ASAP7_LIB)/fakeram_256x128.lib
+MODEL_LIBS := $(call asap7_libs,TT)
+SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef
+SYNTH_RC   := $(ASAP7)/setRC.tcl
+
+# The constraints source signoff's helper, which synthesis may read only from its folder.
+SDC_DIR    ?= /opt/signoff
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(EQCHECK) --version; $(POPPY) --version)
+
+# CONTENT STAMPS
+# A stage depends on BUILD/LEVEL/STAGE/inputs.md5, which is rewritten only when
+# the sums of its inputs or its settings change, so file dates never trigger a rerun.
+.PHONY: FORCE
+FORCE:
+.PRECIOUS: $(foreach stage,synth eqcheck floorplan scan place views eqcheck_place,$(BUILD)/%/$(stage)/inputs.md5)
+
+# $(call content_stamp,files,settings)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1) && echo '$(2)' && echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+# Per level: LEVEL_RTL (sources), LEVEL_SDC, LEVEL_BOXES (modules kept as
+# black boxes), LEVEL_VIEWS (Liberty of hardened blocks), LEVEL_PARAMS (NAME=VALUE).
+synth_options = -top $(1) -out $(BUILD)/$(1)/synth -files $(BUILD)/$(1)/synth/files.f \
+  -sdc $($(1)_SDC) -sdc_dir $(SDC_DIR) -threads $(THREADS) -rc $(SYNTH_RC) \
+  $(foreach lib,$(SYNTH_LIBS) $($(1)_VIEWS),-lib $(lib)) \
+  $(foreach lef,$(SYNTH_LEFS),-lef $(lef)) \
+  $(foreach box,$($(1)_BOXES),-blackbox $(box)) \
+  $(foreach param,$($(1)_PARAMS),-param $(param))
+
+$(BUILD)/%/synth/inputs.md5: FORCE
+	$(call content_stamp,$($*_RTL) $($*_SDC) $($*_VIEWS) $(TOOLS)/synth.tcl $(TOOLS)/cell_counts.py $(SYNTH_LIBS) $(SYNTH_LEFS) $(wildcard $(SDC_DIR)/*.tcl),$(call synth_options,$*))
+
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.md5
+	@test -n "$(strip $($*_RTL))" || { echo "synthesis of $*: no sources in $*_RTL" >&2; exit 1; }
+	@echo "synthesis of $* in $(@D)"
+	@rm -rf $(@D)/synth.v $(@D)/stages
+	@printf '%s\n' $($*_RTL) > $(@D)/files.f
+	@echo '$(GATESYN) $(TOOLS)/synth.tcl $(call synth_options,$*)' > $(@D)/synth.log
+	@$(GATESYN) $(TOOLS)/synth.tcl $(call synth_options,$*) >> $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log >&2; exit 1; }
+	@$(PYTHON) $(TOOLS)/cell_counts.py $@ --top $* --depth 2 > $(@D)/counts.txt
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+# EQUIVALENCE
+# Per level: LEVEL_CLOCKS, and the same LEVEL_RTL and LEVEL_BOXES as synthesis.
+# The check runs in the real folder behind build/, because eqcheck refuses links.
+# $(call eqcheck_options,level[,netlist,folder]), by default the synthesized netlist
+eqcheck_options = --top $(1) --netlist $(or $(2),$(BUILD)/$(1)/synth/synth.v) --stages $(BUILD)/$(1)/synth/stages \
+  --files $(BUILD)/$(1)/synth/files.f --work $(or $(3),$(BUILD)/$(1)/eqcheck) --threads $(THREADS) \
+  --budget $(EQCHECK_BUDGET) \
+  $(foreach lib,$(SYNTH_LIBS) $($(1)_VIEWS),--lib $(lib)) \
+  $(foreach clock,$($(1)_CLOCKS),--clock $(clock)) \
+  $(foreach box,$($(1)_BOXES),--blackbox $(box)) \
+  $(foreach param,$($(1)_PARAMS),--param $(param)) \
+  --remove-port scan_out
+
+EQCHECK_BUDGET ?= 3600
+
+$(BUILD)/%/eqcheck/inputs.md5: $(BUILD)/%/synth/synth.v FORCE
+	$(call content_stamp,$(BUILD)/$*/synth/synth.v $($*_RTL) $(TOOLS)/eqcheck.sh $(TOOLS)/eqcheck.yaml.in $(TOOLS)/strip_ports.py,$(call eqcheck_options,$*))
+
+$(BUILD)/%/eqcheck/pass: $(BUILD)/%/eqcheck/inputs.md5
+	@echo "equivalence of $* in $(@D)"
+	@rm -f $@
+	@$(TOOLS)/eqcheck.sh $(call eqcheck_options,$*)
+	@touch $@
+
+# The placed netlist holds the scan flops and chains. scan_en is held at 0 and scan_out
+# is taken off both sides, so the chains stay out of the comparison.
+$(BUILD)/%/eqcheck_place/inputs.md5: $(BUILD)/%/place/place.log FORCE
+	$(call content_stamp,$(BUILD)/$*/place/$*.v $(BUILD)/$*/synth/synth.v $($*_RTL) $(TOOLS)/eqcheck.sh $(TOOLS)/eqcheck.yaml.in $(TOOLS)/strip_ports.py,$(call eqcheck_options,$*,$(BUILD)/$*/place/$*.v,$(BUILD)/$*/eqcheck_place))
+
+$(BUILD)/%/eqcheck_place/pass: $(BUILD)/%/eqcheck_place/inputs.md5
+	@echo "equivalence of the placed $* in $(@D)"
+	@rm -f $@
+	@$(TOOLS)/eqcheck.sh $(call eqcheck_options,$*,$(BUILD)/$*/place/$*.v,$(@D))
+	@touch $@
+
+# LAYOUT
+# Per level: LEVEL_SDC, LEVEL_FLOW (its own scripts), LEVEL_LAYOUT_ENV (settings for the
+# scripts) and LEVEL_LAYOUT_INPUTS (views of hardened blocks). Each stage reads the one
+# before and writes LEVEL.odb, .def and .v to BUILD/LEVEL/STAGE. Its log is written
+# as STAGE.log.part and takes its name only when the router ends with 0.
+LAYOUT_KIT     := $(call asap7_libs,SS) $(SYNTH_LEFS) $(SYNTH_RC) $(ASAP7)/openRoad/make_tracks.tcl
+LAYOUT_VERSION := $(shell $(LAYPNR) --version)
+
+# $(call layout_command,level,stage[,settings])
+layout_command = DESIGN=$(1) BUILD=$(BUILD) THREADS=$(THREADS) $($(1)_LAYOUT_ENV) $(3) \
+  $(LAYPNR) -exit flow/common/$(2).tcl
+
+# $(call layout_stage,level,stage[,settings])
+define layout_stage
+	@echo "$(2) of $(1) in $(@D)"
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo '$(call layout_command,$(1),$(2),$(3))' > $@.part
+	@$(call layout_command,$(1),$(2),$(3)) >> $@.part 2>&1 \
+	  || { tail -n 30 $@.part >&2; echo "$(2) of $(1) failed: $@.part" >&2; exit 1; }
+	@mv $@.part $@
+endef
+
+.PRECIOUS: $(foreach stage,floorplan scan place,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/eqcheck_place/pass
+
+# $(call layout_inputs,level,stage)
+layout_inputs = $($(1)_SDC) $(wildcard $(SDC_DIR)/*.tcl) $($(1)_FLOW) $(LAYOUT_KIT) $($(1)_LAYOUT_INPUTS) \
+  $(foreach script,design checks chains pins $(2),flow/common/$(script).tcl)
+
+$(BUILD)/%/floorplan/inputs.md5: $(BUILD)/%/synth/synth.v FORCE
+	$(call content_stamp,$(BUILD)/$*/synth/synth.v $(call layout_inputs,$*,floorplan),$(call layout_command,$*,floorplan) $(LAYOUT_VERSION))
+
+$(BUILD)/%/floorplan/floorplan.log: $(BUILD)/%/floorplan/inputs.md5
+	$(call layout_stage,$*,floorplan)
+
+$(BUILD)/%/scan/inputs.md5: $(BUILD)/%/floorplan/floorplan.log FORCE
+	$(call content_stamp,$(BUILD)/$*/floorplan/$*.odb $(call layout_inputs,$*,scan),$(call layout_command,$*,scan) $(LAYOUT_VERSION))
+
+$(BUILD)/%/scan/scan.log: $(BUILD)/%/scan/inputs.md5
+	$(call layout_stage,$*,scan)
+
+$(BUILD)/%/place/inputs.md5: $(BUILD)/%/scan/scan.log FORCE
+	$(call content_stamp,$(BUILD)/$*/scan/$*.odb $(call layout_inputs,$*,place),$(call layout_command,$*,place) $(LAYOUT_VERSION))
+
+$(BUILD)/%/place/place.log: $(BUILD)/%/place/inputs.md5
+	$(call layout_stage,$*,place)
+
+# Views of a placed partition for the level above: Liberty at each corner, each in a session
+# of its own, and the abstract with the slow one.
+VIEW_CORNERS := SS TT FF
+
+$(BUILD)/%/views/inputs.md5: $(BUILD)/%/place/place.log FORCE
+	$(call content_stamp,$(BUILD)/$*/place/$*.odb $(call layout_inputs,$*,views) $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) $(LAYOUT_VERSION))
+
+define view_rule
+$$(BUILD)/%/views/$(1).log: $$(BUILD)/%/views/inputs.md5
+	$$(call layout_stage,$$*,views,CORNER=$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+.PRECIOUS: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/%/views/$(corner).log)
+
+# SIMULATION
+# Cell models come from the kit's Liberty, because Verilator runs the kit's
+# Verilog flops out of order (tools/README.rst). Clock gates get no model from
+# Liberty and use tb/models/asap7_icg.v.
+CELL_MODELS := $(BUILD)/models/asap7_cells.v
+SIM_MODELS  := $(CELL_MODELS) tb/models/asap7_icg.v tb/models/fakeram_256x128.v
+
+$(BUILD)/models/inputs.md5: FORCE
+	$(call content_stamp,$(MODEL_LIBS),models)
+
+$(CELL_MODELS): $(BUILD)/models/inputs.md5
+	$(GATESYN) models $(foreach lib,$(MODEL_LIBS),--lib $(lib)) -o $@ > $(@D)/models.log 2>&1 \
+	  || { cat $(@D)/models.log >&2; exit 1; }
+
+# $(call poppy_sim,file list,bench top,seed)
+poppy_sim = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
+
+# $(call verilator_build,file list,bench top,folder); run the result as FOLDER/VTOP
+verilator_build = $(VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) \
+  --timescale 1ns/1ps -f $(1) --top-module $(2) --Mdir $(3)

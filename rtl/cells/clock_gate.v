@@ -1,0 +1,18 @@
+// Latch-based clock gate built from the kit's integrated clock-gating cell.
+module clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  // Kept even when the enable is tied high, so that every gated branch has its gate.
+  (* keep *)
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

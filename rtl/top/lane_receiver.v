@@ -1,0 +1,66 @@
+// Core-side end of one lane's word handshake: synchronizers, hold-off and the capture register.
+module lane_receiver (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         lane_rst_n,   // lane reset pin, asynchronous to clk
+  input  wire         word_req,
+  input  wire [127:0] word_data,
+  output reg          word_ack,
+  output reg  [127:0] word,
+  output reg          word_valid,   // one cycle, with the new word
+  output wire         hold_off
+);
+
+  // SYNCHRONIZERS
+  wire request_seen;
+  wire lane_up;
+
+  sync_2ff u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (word_req),
+    .q     (request_seen)
+  );
+
+  // The lane reset passes two ordinary flops like the request, assertion included,
+  // so that the capture enable never changes inside a setup window.
+  sync_2ff u_hold_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (lane_rst_n),
+    .q     (lane_up)
+  );
+
+  assign hold_off = !lane_up;
+
+  // HANDSHAKE
+  reg  request_last;
+  wire capture = request_seen && !request_last && lane_up;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      request_last <= 1'b0;
+      word_valid <= 1'b0;
+      word_ack <= 1'b0;
+    end else begin
+      request_last <= request_seen;
+      word_valid <= capture;
+      if (!lane_up) begin
+        word_ack <= 1'b0;
+      end else if (capture) begin
+        word_ack <= 1'b1;
+      end else if (!request_seen) begin
+        word_ack <= 1'b0;
+      end
+    end
+  end
+
+  // CAPTURE
+  // No reset: the word is only used with word_valid.
+  always @(posedge clk) begin
+    if (capture) begin
+      word <= word_data;
+    end
+  end
+
+endmodule

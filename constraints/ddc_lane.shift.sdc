@@ -1,0 +1,50 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# MODE
+# Scan shift: both clock muxes pass scan_clk, and every scan flop takes SI.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# PORTS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# VARIATION
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# CLOCK TREE
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+source /opt/signoff/sdc.tcl
+
+# SCAN_CLK: CHAIN PORTS
+# A chain hops from one lane's last flop straight across the channel into the next lane, so
+# each side takes half of the period, as the top's scan ports do.
+set scan_edge [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_edge -max 5000 [get_ports scan_in*]
+set_input_delay {*}$scan_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_edge -max 5000 [get_ports scan_out*]
+set_output_delay {*}$scan_edge -min 0 [get_ports scan_out*]
+
+# SCAN_CLK: FUNCTIONAL PORTS
+# The tester holds or strobes the functional ports on scan_clk while shifting, with the same
+# budget as the chain ports.
+set functional_inputs [get_ports {lane_data* word_ack ring_in*}]
+set functional_outputs [get_ports {word_data* word_req ring_out*}]
+set_input_delay {*}$scan_edge -max 5000 $functional_inputs
+set_input_delay {*}$scan_edge -min 0 $functional_inputs
+set_output_delay {*}$scan_edge -max 5000 $functional_outputs
+set_output_delay {*}$scan_edge -min 0 $functional_outputs
+
+# RESETS
+# The resets pass the bypassed reset synchronizers straight to the registers in this mode.
+# They are asynchronous to the tester's strobe, bounded at half of the period, with no hold check.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {lane_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {lane_rst_n ring_rst_n}]

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] design.tcl]
+file mkdir $design_dir/views
+
+# CONSTRAINTS
+# The views are timed without set_driving_cell, because the model would count the clock
+# port's driver into every arc, and the top adds its own driver at each pin.
+set source [open $sdc_file]
+set text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $source] ""]
+close $source
+set sdc_file $design_dir/views/${design}_$corner.sdc
+set sink [open $sdc_file w]
+puts -nonewline $sink $text
+close $sink
+
+load_design place
+estimate_parasitics -placement
+
+# VIEWS
+# One corner a session, so that each view keeps its own clock-to-output times. The
+# abstract goes with the slow view.
+write_timing_model -library_name ${design}_$corner $design_dir/views/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $design_dir/views/$design.lef
+}

@@ -89,7 +89,7 @@ class Top:
         if phase == 0:
             for lane in range(LANES):
                 idle = (self.idle >> lane) & 1
-                if held_off[lane] or (idle and self.fill[lane] < FILL_TICKS):
+                if held_off[lane] or self.rejoin[lane] or (idle and self.fill[lane] < FILL_TICKS):
                     self.pending_writes[lane].append(None)
                     self.rejoin[lane] = True
                 if idle and self.fill[lane] >= FILL_TICKS:

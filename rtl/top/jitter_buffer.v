@@ -49,7 +49,9 @@ module jitter_buffer (
       // REQUESTS
       wire read_now = access_read[lane];
       wire word_in = rx_valid[lane] && !lane_idle;
-      wire zero_in = tick && (hold_off[lane] || lane_idle) && !filled;
+      // Zero writes go on after a hold-off or idle until the lane's first word, so that the rejoin
+      // never skips an entry that still holds an old word.
+      wire zero_in = tick && (hold_off[lane] || lane_idle || rejoin) && !filled;
       wire step_in = tick && filled;
 
       // ARBITRATION

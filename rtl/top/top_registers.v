@@ -112,8 +112,6 @@ module top_registers (
   // APPLY REQUEST
   reg  apply_request;
   reg  apply_ack;
-  reg  loaded;
-  wire loaded_seen;
 
   sync_2ff u_ack_sync (
     .clk   (ring_clk),
@@ -122,25 +120,14 @@ module top_registers (
     .q     (ack_seen)
   );
 
-  // Not reset: a cleared stage would read as a core that lost its copies and open a needless reload.
-  sync_2ff u_loaded_sync (
-    .clk   (ring_clk),
-    .rst_n (1'b1),
-    .d     (loaded),
-    .q     (loaded_seen)
-  );
-
   assign apply_open = apply_request || ack_seen;
 
-  // After a core reset the copies are reloaded through the same request.
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       apply_request <= 1'b0;
     end else if (ack_seen) begin
       apply_request <= 1'b0;
     end else if (reg_write && select_apply) begin
-      apply_request <= 1'b1;
-    end else if (!loaded_seen && !apply_open) begin
       apply_request <= 1'b1;
     end
   end
@@ -199,7 +186,8 @@ module top_registers (
                    | ({16{select_delay}} & {8'd0, delay_value});
 
   // COPY RESET
-  // A ring reset returns the core copies to their defaults as well, so that read-back matches what runs.
+  // The copies keep their values through a core reset, so streaming resumes at the next frame. A ring
+  // reset returns them to their defaults as well, so that read-back matches what runs.
   wire ring_rst_core_n;
 
   reset_sync u_copy_reset_sync (
@@ -209,7 +197,7 @@ module top_registers (
     .rst_n_out (ring_rst_core_n)
   );
 
-  wire copy_rst_n = core_rst_n && ring_rst_core_n;
+  wire copy_rst_n = ring_rst_core_n;
 
   // APPLY ACKNOWLEDGE
   // The copies sample the settings directly, because no setting can change while the request is high.
@@ -229,14 +217,6 @@ module top_registers (
       apply_ack <= 1'b0;
     end else begin
       apply_ack <= request_seen;
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      loaded <= 1'b0;
-    end else if (take) begin
-      loaded <= 1'b1;
     end
   end
 

@@ -82,7 +82,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -147,15 +147,25 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=frame_align",
+      "+test=lane_reset_handshake",
+      "+test=outage",
+      "+test=idle",
+      "+test=underflow",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_access"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/top_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ddc_lane"
   ],
   "platform": "asap7",
   "flow": {

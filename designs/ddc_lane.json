@@ -22,25 +22,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "lane_clk", "period_ns": 0.8138, "target_ns": 0.8138},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "lane_clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "lane_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "lane_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ddc_lane_tb",
-    "files": ["tb/ddc_lane_tb.sv"],
+    "files": [
+      "tb/ddc_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=phase_steps",
+      "+test=drift",
+      "+test=fullscale",
+      "+test=lane_reset",
+      "+test=ring_reset",
+      "+test=ring_access",
+      "+test=handshake",
+      "+test=apply_during_reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lane_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/ddc_lane/setup.tcl", "sdc": ["constraints/ddc_lane.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_word", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ddc_lane/setup.tcl",
+    "sdc": [
+      "constraints/ddc_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_word",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -166,6 +166,17 @@ def lane_cases(root, taps):
     cases["lane_fullscale"] = write_case(root, "lane_fullscale", words, loads, edges, taps,
                                          "full-scale input on both rails, slowest DC loop")
 
+    edges = 9600
+    words = pack_words(bandpass_modulator(workload_signal(5), edges * 16 + 64))
+    short_filter = (0x2000, 0x1800, 0x0C00, 0x0400)
+    writes = []
+    for carrier in range(4):
+        for tap, value in enumerate(short_filter):
+            writes.append((0x40 + 32 * carrier + tap, (value >> carrier) & 0xFFFF))
+    writes.append((0x05, 15))
+    cases["lane_ring_reset"] = write_case(root, "lane_ring_reset", words, {(0, 64): writes}, edges, taps,
+                                          "carriers at zero frequency with four taps, no timing loop")
+
     edges = 4800
     words = pack_words(bandpass_modulator(workload_signal(4), edges * 16 + 64))
     loads = {(0, 64): carrier_settings(taps, (0, 2)) + loop_settings()}
@@ -178,18 +189,19 @@ def top_lane_settings():
     return [(0x05, 9), (0x40, 0x4000), (0x40 + 96 + 1, 0x2000)]
 
 
-def top_cases(root, taps):
-    edges = 9600
-    folder = os.path.join(root, "tests", "cases", "top_workload")
+def write_top_case(root, name, taps, edges, seed, loads, description):
+    """Eight lanes with their own stimulus and clock phase; the top bench follows each lane's word sequence."""
+    folder = os.path.join(root, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
+    lines = []
     with open(os.path.join(folder, "meta.txt"), "w") as handle:
-        handle.write("description = eight lanes, carriers 0 and 3 with one tap each\n")
+        handle.write("description = %s\n" % description)
         handle.write("generator = model/gen_cases.py\n")
         handle.write("taps = %d\nedges = %d\n" % (taps, edges))
         for lane_index in range(8):
-            words = pack_words(bandpass_modulator(workload_signal(10 + lane_index, offset_bits=20.0 * lane_index),
-                                                  edges * 16 + 64))
-            lane = Lane(taps, words, {(0, 64): top_lane_settings()})
+            signal = workload_signal(seed + lane_index, offset_bits=20.0 * lane_index)
+            words = pack_words(bandpass_modulator(signal, edges * 16 + 64))
+            lane = Lane(taps, words, loads)
             sent = lane.run(edges)
             with open(os.path.join(folder, "input_%d.hex" % lane_index), "w") as out:
                 for word in words:
@@ -198,13 +210,26 @@ def top_cases(root, taps):
                 for item in sent:
                     out.write("%032x\n" % item["value"])
             handle.write("words_%d = %d\n" % (lane_index, len(sent)))
-            handle.write("boundary_edge_%d = %d\n" % (lane_index, lane.boundaries[0][2]))
+            edge_of = {(segment, word): edge for segment, word, edge in lane.boundaries}
+            for (segment, word), writes in sorted(loads.items()):
+                for address, data in writes:
+                    if (segment, word) == (0, 64):
+                        lines.append("lane %d %02x %04x\n" % (lane_index, address, data))
+                    else:
+                        lines.append("lane %d %d %d %d %02x %04x\n"
+                                     % (lane_index, edge_of[(segment, word)], segment, word, address, data))
+    lines.append("top 01 0010\n")
+    lines.append("top 00 0001\n")
     with open(os.path.join(folder, "config.txt"), "w") as handle:
-        for lane_index in range(8):
-            for address, data in top_lane_settings():
-                handle.write("lane %d %02x %04x\n" % (lane_index, address, data))
-        handle.write("top 01 0010\n")
-        handle.write("top 00 0001\n")
+        handle.write("".join(lines))
+
+
+def top_cases(root, taps):
+    write_top_case(root, "top_workload", taps, 20000, 10, {(0, 64): top_lane_settings()},
+                   "eight lanes, carriers 0 and 3 with one tap each")
+    idle_loads = {(0, 64): top_lane_settings(), (0, 128): [(0x05, 0), (0x00, 1)], (0, 448): [(0x05, 9), (0x00, 0)]}
+    write_top_case(root, "top_idle", taps, 24000, 20, idle_loads,
+                   "eight lanes go idle at word 128 and wake at word 448")
 
 
 def main():

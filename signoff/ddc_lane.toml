@@ -38,12 +38,12 @@ against = "pin"
 
 [[timing.port]]
 name = "ring_in*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "ring_out*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
@@ -56,6 +56,28 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
+# While shifting, the tester holds or strobes the functional ports on scan_clk with the
+# budget of the chain ports.
+[[timing.port]]
+name = "lane_data*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "word_ack"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "word_data*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "word_req"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
 [[timing.offset]]
 name = ["u_frontend/u_capture/capture_word*"]
 reason = "the SerDes capture registers are clocked about 305 ps late on purpose, so that the fixed data window holds setup at FF and hold at SS (plan, clock trees and skew schedule)"
@@ -64,3 +86,8 @@ reason = "the SerDes capture registers are clocked about 305 ps late on purpose,
 what = "latch"
 names = ["*scan_lockup*"]
 reason = "lockup latches where a scan chain passes from the lane_clk tree to the ring_clk tree"
+
+[power]
+workload = "test=workload"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"

@@ -2,10 +2,11 @@
 Design review
 =============
 
-Before design work the plan went through two reviews by reviewers with no part
-in it, who worked concrete cases through it by hand. Every case
-below was held valid, and the plan was changed rather than the requirements.
-Layout findings are covered at the next milestone, when the layout exists.
+The plan was reviewed twice by working concrete cases through it by hand,
+first before any design work and then again once the first RTL was being
+written. Every case below was held valid, and the design was changed rather
+than the requirements. Layout findings are covered at the next milestone, when
+the layout exists.
 
 First review
 ============
@@ -53,7 +54,7 @@ First review
      - The word register has no reset. A word whose request was synchronized
        before the hold-off is kept, and none after (hold-off as in S4).
      - ``fribourg_ddc_tb +test=lane_reset_handshake``,
-       ``ddc_lane_tb +test=handshake``
+       ``ddc_lane_tb +test=handshake``, ``ddc_lane_tb +test=lane_reset``
    * - R5
      - A ring reset toggled the apply synchronizer, so what a lane ran depended
        on the parity of past applies. A lane reset during a coefficient write
@@ -64,8 +65,9 @@ First review
        ring reset that returns the shadows to defaults through a
        ``reset_sync``.
      - ``ddc_lane_tb +test=ring_reset``,
-       ``ddc_lane_tb +test=apply_during_reset``, signoff crossing check at
-       both levels
+       ``ddc_lane_tb +test=apply_during_reset``,
+       ``fribourg_ddc_tb +test=ring_reset``, signoff crossing check at both
+       levels
    * - R6
      - After a lane outage (61 words for 2 us in reset) or idle, the buffer
        lost alignment without a sign, and a read that met the writer returned a
@@ -163,7 +165,8 @@ Second review
      - The ring never stalls. A write to a node with an open apply is refused
        with BUSY in STATUS, and the controller retries.
      - ``ddc_lane_tb +test=ring_access``,
-       ``ddc_lane_tb +test=apply_during_reset``
+       ``ddc_lane_tb +test=apply_during_reset``,
+       ``fribourg_ddc_tb +test=ring_access``
    * - S4
      - An asynchronous hold-off could change the capture enable inside its
        setup window and tear a word.
@@ -174,9 +177,11 @@ Second review
    * - S5
      - A lane reset could leave the write pointer one word off for good.
      - serious
-     - At the first word after a hold-off or idle the pointer is loaded with
-       W0 + s.
-     - ``fribourg_ddc_tb +test=outage``
+     - The first word after a hold-off or idle is written at W0 + s. Zero
+       writes go on until the lane's first word after a hold-off, which the
+       four-state runs showed to be needed.
+     - ``fribourg_ddc_tb +test=outage``,
+       ``fribourg_ddc_tb +test=lane_reset_handshake``
    * - S6
      - After idle the buffer played samples from before the sleep, because the
        closed column gate had stopped the zero writes.

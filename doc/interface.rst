@@ -238,11 +238,18 @@ stalls for it.
 4. The top drops ``word_ack`` when the synchronized ``word_req`` is low.
 5. The lane starts the next handshake only after it sees ``word_ack`` low.
 
+``word_req`` of word j rises 2 x TAPS + 7 lane cycles after the DC loop
+presents output 4j + 3 (31 cycles at TAPS = 12). The top captures the word and
+raises ``word_ack`` on the third core_clk edge counted from the first edge that
+samples ``word_req`` high at the top pin.
+
 A full handshake takes at most about 15 ns (two synchronizations in each
 clock), well inside the shortest word period of 39 lane cycles (31.7 ns). If a
 new word is ready while a handshake is still open, the new word is dropped and
 the lane's sticky DROP bit is set. ``word_req`` is low while the lane is in
 reset, and ``word_ack`` is low while the top holds lane L off or is in reset.
+Only a lane reset clears the lane's side of the handshake. An idle exit does
+not, so a handshake that is open at the exit completes as usual.
 
 Baseband stream
 ===============
@@ -255,13 +262,17 @@ Baseband stream
   ``bb_lane`` gives the lane of each word.
 - A read is issued only when its word has a place. The places are the output
   register and a FIFO of 8 words behind it, and a credit count covers both.
-- An address reaches ``bb_data`` 4 core cycles after it is issued when the
-  stream is not held back. At full load the stream carries one word per 4 core
-  cycles.
+- When the stream is not held back, a word is on ``bb_data`` 4 core cycles
+  after its address is in the SRAM address register, and 6 after the read is
+  issued. At full load the stream carries one word per 4 core cycles.
 - Each core cycle in which ``bb_frame`` is high counts as one frame, so the
   baseband drives it high for one cycle at each air-frame start.
-- Reads are issued only while ENABLE is set and the top is aligned. When every
-  lane is idle and filled, no reads are issued and ``bb_valid`` stays low.
+- The first word after a recording frame (lane 0 of tick 0) is on ``bb_data``
+  8 core cycles after the cycle in which ``bb_frame`` is high.
+- Reads are issued only while ENABLE is set, the top is aligned and the top is
+  not in full idle (every lane idle and filled). Pending reads are dropped
+  when any of these ends, and reads already issued complete. Full idle starts
+  and ends at tick boundaries, and ``bb_valid`` stays low in it.
 
 Register ring
 =============
@@ -299,9 +310,9 @@ so a symbol crosses the top in 9 cycles and a lane in one.
 - At a packet start with CLAIMED = 0, a node with HOP = 0 claims the packet and
   sets CLAIMED. Any other node passes it on with HOP - 1. HOP 0 to 7 therefore
   address lanes 0 to 7 and HOP 8 the top.
-- A claimed read replaces DATA with the register value and STATUS with ACK = 1.
-  Where the address has no readable register, DATA is 0 and STATUS has
-  BADADDR = 1.
+- A claimed read replaces DATA with the register value and STATUS with 0x01
+  (ACK). Where the address has no readable register, DATA is 0 and STATUS is
+  0x04 (BADADDR, ACK = 0).
 - A claimed write writes DATA at the byte 3 symbol unless it is refused, and
   replaces STATUS with the result (table below).
 - Every other symbol passes unchanged. A packet that comes back with
@@ -317,15 +328,15 @@ so a symbol crosses the top in 9 cycles and a lane in one.
    * - setting or APPLY
      - no
      - yes
-     - ACK = 1
+     - 0x01 (ACK)
    * - setting or APPLY
      - yes
      - no
-     - BUSY = 1
+     - 0x02 (BUSY, ACK = 0)
    * - read-only or unused
      - either
      - no
-     - BADADDR = 1
+     - 0x04 (BADADDR, ACK = 0)
 
 The controller sends CLAIMED = 0, bits [5:4] = 0 and STATUS = 0, and may send
 packets back to back. Symbols with sop = 0 between packets pass unchanged. A
@@ -361,7 +372,7 @@ synchronizers in ring_clk.
    * - 0x02
      - TL_GAIN
      - rw setting
-     - 0x0310
+     - 0x01A8
      - [4:0] KP_SHIFT (8), [9:5] KI_SHIFT (13)
    * - 0x03
      - TL_STEP_LO
@@ -387,8 +398,9 @@ synchronizers in ring_clk.
      - STATUS
      - r
      -
-     - [0] apply open, [1] loaded (lane out of reset and its shadows loaded),
-       [2] DROP (sticky, cleared by the next apply load)
+     - [0] apply open, [1] loaded (set at the first shadow load after a lane
+       reset, cleared only by a lane reset), [2] DROP (sticky, cleared by the
+       next apply load and by a lane reset)
    * - 0x08
      - INFO
      - r
@@ -415,8 +427,9 @@ Every other address, COEF t >= TAPS included, reads as 0 with BADADDR.
 Top registers
 -------------
 
-The top's node is HOP 8. Its status bits are core_clk sticky bits, read through
-two-flop synchronizers.
+The top's node is HOP 8. Its status bits come from core_clk and are read
+through two-flop synchronizers. Stream overflow, DRIFT and UNDERFLOW are sticky.
+A core reset clears them, and so does every apply while CLEAR is set.
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +444,10 @@ two-flop synchronizers.
      - CTRL
      - rw setting
      - 0x0000
-     - [0] ENABLE (read scheduler), [1] REALIGN (acts once, reads back 0 after
-       the apply), [2] CLEAR (clears the sticky status at the apply)
+     - [0] ENABLE (read scheduler, 0 clears aligned), [1] REALIGN (cleared in
+       this register once the core has taken it, so it acts at one apply),
+       [2] CLEAR (an ordinary setting, every apply while it is set clears the
+       sticky status)
    * - 0x01
      - PLAYOUT
      - rw setting
@@ -452,7 +467,8 @@ two-flop synchronizers.
      - STATUS
      - r
      -
-     - [0] apply open, [1] aligned, [2] stream overflow (sticky)
+     - [0] apply open, [1] aligned, [2] stream overflow (sticky, set when more
+       than 16 reads are pending)
    * - 0x08
      - DRIFT
      - r
@@ -490,6 +506,9 @@ ring node and its clock domain.
   plus the synchronizer delays.
 - The top loads its core_clk copies as soon as its synchronized request is high
   and its acknowledge low, with no epoch. REALIGN and CLEAR act at that load.
+  The copies and the top's apply logic are reset by a ring reset only (through
+  a ``reset_sync`` in core_clk), so they keep their values through a core
+  reset, and the top has no reload apply.
 - The controller writes the settings, then APPLY, and waits until "apply open"
   reads 0 before it writes that node again.
 
@@ -539,21 +558,28 @@ Where requests meet
    * - Read and write on one SRAM address in one cycle
      - The read returns the older word. The write follows.
    * - Read meets the writer (buffer underflow)
-     - A read with (wp[L] - a) mod 256 = 0 in the cycle it is issued returns a
-       zero word and sets UNDERFLOW[L].
+     - A read whose address a equals wp[L] in the cycle in which a is in the
+       SRAM address register returns a zero word and sets UNDERFLOW[L]. Reads
+       of an idle lane whose fill is complete are not checked.
    * - Writer laps the reader (buffer overflow)
      - The same test applies, with the same outcome. At other distances the
-       read returns what the SRAM holds, and DRIFT[L] shows a lane that has
-       moved more than one word from its place at a frame.
+       read returns what the SRAM holds, and the next frame sets DRIFT[L]
+       (Plan, section Read scheduler).
+   * - Delay sum of 255
+     - The read meets the writer whenever the lane's word of the tick is
+       written before its read slot, so the lane reads zeros with UNDERFLOW.
    * - Backpressure
      - Data holds while ``bb_valid`` is high and ``bb_ready`` low. Reads that
        cannot issue at their slot wait in order. With more than 16 reads
-       pending, the oldest tick's pending reads are dropped and STATUS stream
-       overflow is set.
+       pending, the rest of the oldest tick's pending reads are dropped and
+       STATUS stream overflow is set.
    * - Realign
-     - REALIGN at an apply clears aligned and reads back 0. No reads are issued
-       until the next ``bb_frame`` records W0, sets s = 0 and restarts the
-       tick phase. Reads already issued complete.
+     - REALIGN at an apply clears aligned and then reads back 0. Pending reads
+       are dropped and no reads are issued until the next ``bb_frame`` records
+       W0, sets s = 0 and restarts the tick phase. Reads already issued
+       complete.
+   * - ENABLE cleared at an apply
+     - As a realign. The first frame after ENABLE is set again records W0.
    * - Frame while ENABLE is 0, or while aligned
      - Ignored, or compared only (DRIFT), as in Plan, section Read scheduler.
    * - Ring write to a setting or APPLY during an open apply
@@ -569,7 +595,15 @@ Where requests meet
        affected.
    * - Ring reset during an open apply
      - The apply is cancelled and the shadows hold their defaults. "Apply open"
-       may read 1 for a few ring cycles until the acknowledge is seen low.
+       may read 1 for a few ring cycles until the acknowledge is seen low. No
+       reload follows.
+   * - Ring reset while a lane is idle
+     - The IDLE shadow goes to 0 in the middle of an epoch, and the lane
+       restarts in the cycle in which its sequencer sees IDLE low.
+   * - Top apply during a core reset
+     - Taken as usual, because the top's apply logic and copies are reset by a
+       ring reset only. CLEAR and REALIGN have no further effect then, since
+       the sticky bits and aligned are held in reset.
    * - Lane reset during an open word handshake
      - The word reaches the buffer whole or not at all. It is kept if its
        request was synchronized before the hold-off, and no word after the
@@ -579,6 +613,8 @@ Where requests meet
        release the held word is captured.
    * - New word while the handshake is open
      - The new word is dropped and DROP is set.
+   * - Idle exit while the handshake is open
+     - The handshake completes as usual. Only a lane reset clears it.
    * - Word from a lane whose top IDLE bit is set
      - Acknowledged and discarded.
    * - Top IDLE cleared within 256 ticks of being set
@@ -591,5 +627,5 @@ Where requests meet
        in the packet before. After an accepted APPLY, a write to the same node's
        settings in the next packet is refused with BUSY.
    * - Sticky bit set and cleared in one cycle (DROP at an apply load, top bits
-       with CLEAR)
-     - The order is free.
+       at an apply with CLEAR set)
+     - The bit stays set.

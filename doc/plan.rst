@@ -324,10 +324,12 @@ acknowledge is seen, so the ring registers cannot change in between.
 Restart
 -------
 
-A restart returns the datapath (first stage, CIC, loops, NCOs, carriers, port)
-and the sequencer to their reset values. Counting begins again at sample 0 with
+A restart returns the datapath (first stage, CIC, loops, NCOs, carriers) and
+the sequencer to their reset values. Counting begins again at sample 0 with
 acc[-1] = 0, output k = 0, word j = 0, theta = 0 and P = 0, and words 0 to 7
-are warm-up words. A restart does not touch the shadows.
+are warm-up words. A restart does not touch the shadows or the word port. A
+handshake that is open at an idle exit therefore completes as usual, and only a
+lane reset clears the port and its handshake.
 
 Idle
 ----
@@ -343,6 +345,9 @@ at sample N) restarts the lane. The sample of word w[N+1] becomes the new
 sample 0, so new sample n uses the history ending in w[N+1+n]. The idle bit,
 the apply handshake, the sequencer and the gate enables run on the ungated
 clock, so the lane can always wake.
+
+A ring reset can clear the IDLE shadow in the middle of an epoch. The sequencer
+then restarts in the cycle in which it sees IDLE low, and not at a boundary.
 
 Top
 ===
@@ -361,12 +366,25 @@ Jitter buffer
 -------------
 
 Each lane has a 256 x 128 SRAM (256 words, 8.33 us) and an 8-bit write pointer
-wp[L]. A captured word is written at wp[L], then wp[L] increments. While lane L
-is held off, or its top IDLE bit is set, a zero word is written at wp[L] at
-every tick (phase 0) and wp[L] increments, so the lane keeps its place in the
-buffer. At the first word after a hold-off or idle, if aligned, wp[L] is loaded
-with W0[L] + s before the write, which puts the lane back exactly where the
-frame expects it.
+wp[L]. A captured word is written at wp[L], then wp[L] increments.
+
+A lane that sends no words keeps its place in the buffer by zero writes. A zero
+word is written at wp[L] at every tick (phase 0), and wp[L] increments, in
+these cases:
+
+- while lane L is held off,
+- while its top IDLE bit is set, until its fill of 256 ticks is complete,
+- after a hold-off or idle, until the lane's first word arrives.
+
+The last case keeps the rejoin from skipping an entry that still holds an old
+word. After the fill of an idle lane, wp[L] keeps stepping once per tick
+without writing, so it stays on W0[L] + s.
+
+The first word after a hold-off or idle is written at W0[L] + s, taken when the
+word arrives, and wp[L] continues from there. This puts the lane back where the
+frame expects it. If the top is not aligned, the word is written at wp[L] as
+usual. Words from a lane whose top IDLE bit is set are acknowledged and
+discarded.
 
 Read scheduler
 --------------
@@ -377,11 +395,23 @@ the release of the core reset.
 - When ENABLE is set and the top is not aligned, the first ``bb_frame`` records
   W0[L] = wp[L] for every lane and sets s = 0. The tick phase restarts, with
   phase 0 in the cycle after ``bb_frame``. s counts ticks from then on.
+- ENABLE = 0 clears aligned, as REALIGN at an apply does, so the first frame
+  after ENABLE is set again records anew.
 - At tick s, lane L is read at phase 4L from
   a = (W0[L] + s - D\ :sub:`L`) mod 256, where
   D\ :sub:`L` = clamp(LANE_DELAY[L] + PLAYOUT, 2, 255).
-- Later frames compare wp[L] with W0[L] + s (mod 256). A difference beyond
-  +-1 sets DRIFT[L] and changes nothing else.
+- Later frames compare wp[L] with W0[L] + s. A difference
+  (wp[L] - W0[L] - s) mod 256 of 0, 1 or 2 is accepted, because a frame can
+  fall after the tick's word, which leaves the writer up to two ahead. Any
+  other difference sets DRIFT[L] and changes nothing else.
+
+Reads are issued only while ENABLE is set, the top is aligned and the top is
+not in full idle (section Idle at the top). When this ends, the pending reads
+are dropped and reads already issued complete.
+
+The usable maximum of the delay sum is 254. With D = 255 the address equals
+W0[L] + s + 1, which the writer reaches whenever the lane's word of the tick is
+written before its read slot, so such a lane reads zeros and sets UNDERFLOW.
 
 The lanes' clocks are frequency-locked to the core clock over the fiber, so a
 lane differs from 1.25 x core_clk only by wander. A standing offset shows as
@@ -390,19 +420,28 @@ DRIFT and is not corrected.
 Read path
 ---------
 
-The address register feeds the SRAM, which reads at the next edge. The word
-then passes a pair mux register, a quad mux register and a final mux register,
-which is the stream output register. An address reaches ``bb_data`` in 4 core
-cycles when the stream is not held back.
+The scheduler registers each issued read, and the column loads its address into
+the SRAM address register in the next cycle. The SRAM reads at the next edge.
+The word then passes a pair mux register, a quad mux register and a final mux
+register, which is the stream output register. When the stream is not held
+back, a word is on ``bb_data`` 4 core cycles after its address is in the SRAM
+address register. The latencies seen at the ports are given in Interface,
+section Baseband stream.
 
 Idle at the top
 ---------------
 
-With IDLE set, lane L's zero fill continues for 256 ticks, which clears the
-whole buffer, and then its SRAM clock gate closes. Reads of an idle lane whose
-fill is complete return zeros without accessing the SRAM. When every lane is
-idle and filled, the scheduler issues no reads (``bb_valid`` stays low) and the
-read path gates close. The tick counter keeps running.
+With IDLE set, lane L is zero-filled for 256 ticks, which clears the whole
+buffer, and then its SRAM clock gate closes. Reads of an idle lane whose fill
+is complete return zeros without accessing the SRAM and without the underflow
+check.
+
+Full idle is the state in which all eight IDLE bits are set and every fill is
+complete. It starts and ends at tick boundaries. The pending reads are dropped
+when it starts, and once the reads already issued have left, the scheduler
+issues nothing, ``bb_valid`` stays low and the read path gates close. The tick
+counter keeps running. Clearing any IDLE bit ends full idle at the next tick
+boundary.
 
 Resets
 ======
@@ -416,32 +455,38 @@ Lane L alone (``lane_rst_n_L``)
    port and handshake reset. The shadows return to their defaults: carriers
    off, IDLE 0, TL_ENABLE 0, TL_STEP 0, DC_SHIFT 10, KP_SHIFT 8, KI_SHIFT 13,
    FREQ 0 and COEF 0. ``word_req`` is low, and the word register holds its
-   value. The lane's ring registers keep their values, and settings can be
+   value. STATUS loaded and DROP are cleared, and only a lane reset clears
+   loaded. The lane's ring registers keep their values, and settings can be
    written while the lane is held in reset, since no reload is requested then.
-   In the first cycle after release a lane_clk reload request is set. It is
-   synchronized into ring_clk, opens a reload apply from the ring side, and the
-   lane takes it at its first epoch boundary (word 64). Words 0 to 63 therefore
-   carry zero fields. At the top, lane L is held off and zero-filled, and it
-   rejoins by the pointer reload above. The other lanes and the top are not
-   affected.
+   A lane_clk reload request is set in the first cycle after release and
+   cleared when the shadows load. It is synchronized into ring_clk, opens a
+   reload apply from the ring side, and the lane takes it at its first epoch
+   boundary (word 64). Words 0 to 63 therefore carry zero fields. At the top,
+   lane L is held off and zero-filled, and it rejoins by the pointer reload
+   above. The other lanes and the top are not affected.
 
 Core alone (``core_rst_n``)
    All core_clk state resets: pointers, W0, aligned, tick counter, stream,
-   receivers, fill counts and sticky status. SRAM contents are kept, and so are
-   the core_clk copies of the top settings, which only a ring reset returns to
-   defaults. ``word_ack`` is low during the reset, so each lane keeps its
-   current word and drops later ones (DROP). After release the receivers take
-   the held words, an idle lane is filled again for 256 ticks, and streaming
-   resumes at the first ``bb_frame`` if ENABLE is set.
+   receivers, fill counts and sticky status. SRAM contents are kept. The
+   core_clk copies of the top settings and the top's apply logic are reset
+   only by a ring reset, so the settings keep their values through a core
+   reset and the top needs no reload apply. ``word_ack`` is low during the
+   reset, so each lane keeps its current word and drops later ones (DROP).
+   After release the receivers take the held words, and an idle lane is filled
+   again for 256 ticks. With ENABLE kept, streaming resumes at the first
+   ``bb_frame`` after the release.
 
 Ring alone (``ring_rst_n``)
    Every ring register in the top and the lanes returns to its default. The
    lanes' shadows and the top's core_clk copies follow through a ``reset_sync``
    in their own clock, asserted asynchronously, so read-back matches what runs.
-   An open apply is cancelled. The lane datapaths keep running with default
-   settings (zero fields, timing loop off, NCO phase held). The top keeps its
-   pointers and alignment but, with ENABLE back at 0, issues no reads until
-   ENABLE is applied again.
+   An open apply is cancelled. No reload follows, because the ring registers
+   and the shadows are both at their defaults, and STATUS loaded keeps its
+   value. The lane datapaths keep running with default settings (zero fields,
+   timing loop off, NCO phase held), and an idle lane restarts as in section
+   Idle. At the top, ENABLE back at 0 clears aligned and stops the reads. The
+   pointers and the sticky status are kept, and once ENABLE is applied again
+   the next ``bb_frame`` records W0.
 
 Clocks
 ======
@@ -712,15 +757,15 @@ The reference model (model/) implements the lane arithmetic above and writes
 one folder per lane case, ``tests/cases/lane_NAME/``:
 
 - ``input.hex`` holds one 16-bit word per line, w[0] first, driven so that w[n]
-  is sampled at edge n. Before edge 0 and after the end of the file the bench
-  drives 0xAAAA.
+  is sampled at edge n (edge 0 as in section Time base). Before edge 0 and
+  after the end of the file the bench drives 0xAAAA.
 - ``config.txt`` holds lines "T SEG J ADDR DATA" (T, SEG and J decimal, ADDR
   and DATA hex). Each is a register write that must take effect at the epoch
   boundary of word J of restart segment SEG (segment 0 starts at edge 0, and
   each idle exit starts the next one with J counted again from 0). T is the
-  edge of that boundary's strobe, as the model computes it. Lines for segment 0
-  and J = 64 are written while the lane is still held in reset, and the reload
-  takes them. For a later boundary the bench writes the lines once the previous
+  edge of that boundary's strobe, counted from edge 0, as the model computes
+  it. Lines for segment 0 and J = 64 are written while the lane is still held
+  in reset, and the reload takes them. For a later boundary the bench writes the lines once the previous
   apply has closed (STATUS bit 0 low) and then writes APPLY between edges
   T - 2400 and T - 640, well away from the neighbouring boundaries.
 - ``expect.hex`` holds one 128-bit word per line as the lane sends it, with the
@@ -729,8 +774,55 @@ one folder per lane case, ``tests/cases/lane_NAME/``:
 - ``meta.txt`` holds "key = value" lines (taps, words, description).
 
 Top cases (``tests/cases/top_NAME/``) have ``input_L.hex`` and ``expect_L.hex``
-per lane (the lane model's output for that input) and a ``config.txt`` of top
-register writes ("ADDR DATA"), applied before the run unless a time is given.
+per lane, made by the lane model from that lane's own stimulus. Their
+``config.txt`` holds three kinds of line (ADDR and DATA hex, the other fields
+decimal):
+
+- "lane L ADDR DATA" is a setting of lane L. It is written while the lanes are
+  held in reset and taken by the reload at word 64.
+- "lane L T SEG J ADDR DATA" is a setting of lane L for a later boundary, with
+  T, SEG and J as in a lane case and T counted in lane L's own edges.
+- "top ADDR DATA" is a top register write. These writes are applied together
+  before the lanes leave reset.
+
+The generator writes these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Case
+     - Edges
+     - Content
+   * - ``lane_workload``
+     - 9,600
+     - symbol stream, four carriers and a DC offset, timing loop closed
+   * - ``lane_idle``
+     - 14,400
+     - carriers off and IDLE from word 128, exit at word 256, restart with
+       warm-up
+   * - ``lane_phase_steps``
+     - 9,600
+     - tone near the centre with forced NCO steps both ways, carrier 2 only
+   * - ``lane_drift``
+     - 20,000
+     - symbol timing drifting by 300 ppm, carriers 0 and 3, loop closed
+   * - ``lane_fullscale``
+     - 4,800
+     - full-scale input on both rails, carrier 1, DC_SHIFT 15
+   * - ``lane_ring_reset``
+     - 9,600
+     - four carriers at zero frequency with four taps, timing loop off
+   * - ``lane_after_reset``
+     - 4,800
+     - carriers 0 and 2, loop closed, run from edge 0 after a lane reset
+   * - ``top_workload``
+     - 20,000
+     - eight lanes, carriers 0 and 3 with one tap each
+   * - ``top_idle``
+     - 24,000
+     - as top_workload, with every lane's IDLE loaded at word 128 and cleared
+       at word 448
 
 Changes from the first plan
 ===========================
@@ -745,8 +837,8 @@ Changes from the first plan
   never stalls. In the first plan the write waited.
 - The top's hold-off asserts through two ordinary core_clk flops. The first plan
   asserted it asynchronously into the capture enable.
-- The write pointer is reloaded with W0 + s at the first word after a hold-off
-  or idle.
+- The first word after a hold-off or idle is written at W0 + s, and zero
+  writes go on until that word.
 - After IDLE the column gate stays open for 256 zero writes.
 - Shadows load only at epoch boundaries, so an apply takes effect at a known
   word.

@@ -10,7 +10,7 @@ while (($#)); do
   case $1 in
     --top) top=$2 ;;
     --netlist) netlist=$(realpath "$2") ;;
-    --stages) stages=$(realpath "$2") ;;
+    --stages) stages=$2; [[ $stages == none ]] || stages=$(realpath "$2") ;;
     --files) files=$2 ;;
     --work) work=$2 ;;
     --lib) libs+=("$(realpath "$2")") ;;
@@ -64,12 +64,18 @@ fi
 strip=()
 for port in "${removed[@]}"; do strip+=(--port "$port"); done
 python3 "$tools/strip_ports.py" "$netlist" in/net.v --top "$top" "${strip[@]}"
-cp -rL "$stages" in/stages
+# A netlist against another netlist has no synthesis stages to give as hints.
+hints_rule='s|^hints:.*$|&|'
+if [[ $stages == none ]]; then
+  hints_rule='/^hints:/d'
+else
+  cp -rL "$stages" in/stages
+fi
 
 # JOB
 quoted() { local item out=""; for item; do out+="${out:+, }'$item'"; done; echo "$out"; }
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$(quoted "${libs[@]}")|" -e "s|@CLOCKS@|$(quoted "${clocks[@]}")|" \
-    -e "s|@GOLDEN_X@|$golden_x|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+    -e "s|@GOLDEN_X@|$golden_x|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" -e "$hints_rule" \
     "$tools/eqcheck.yaml.in" > job.yaml
 
 status=0

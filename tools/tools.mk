@@ -42,7 +42,7 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version; $(EQCHECK) --version; $(POPPY) --
 # the sums of its inputs or its settings change, so file dates never trigger a rerun.
 .PHONY: FORCE
 FORCE:
-.PRECIOUS: $(foreach stage,synth eqcheck floorplan scan place views eqcheck_place,$(BUILD)/%/$(stage)/inputs.md5)
+.PRECIOUS: $(foreach stage,synth equiv floorplan scan place views equiv_place,$(BUILD)/%/$(stage)/inputs.md5)
 
 # $(call content_stamp,files,settings)
 define content_stamp
@@ -80,7 +80,7 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.md5
 # The check runs in the real folder behind build/, because eqcheck refuses links.
 # $(call eqcheck_options,level[,netlist,folder]), by default the synthesized netlist
 eqcheck_options = --top $(1) --netlist $(or $(2),$(BUILD)/$(1)/synth/synth.v) --stages $(BUILD)/$(1)/synth/stages \
-  --files $(BUILD)/$(1)/synth/files.f --work $(or $(3),$(BUILD)/$(1)/eqcheck) --threads $(THREADS) \
+  --files $(BUILD)/$(1)/synth/files.f --work $(or $(3),$(BUILD)/$(1)/equiv) --threads $(THREADS) \
   --budget $(EQCHECK_BUDGET) \
   $(foreach lib,$(SYNTH_LIBS) $($(1)_VIEWS),--lib $(lib)) \
   $(foreach clock,$($(1)_CLOCKS),--clock $(clock)) \
@@ -90,24 +90,36 @@ eqcheck_options = --top $(1) --netlist $(or $(2),$(BUILD)/$(1)/synth/synth.v) --
 
 EQCHECK_BUDGET ?= 3600
 
-$(BUILD)/%/eqcheck/inputs.md5: $(BUILD)/%/synth/synth.v FORCE
+$(BUILD)/%/equiv/inputs.md5: $(BUILD)/%/synth/synth.v FORCE
 	$(call content_stamp,$(BUILD)/$*/synth/synth.v $($*_RTL) $(TOOLS)/eqcheck.sh $(TOOLS)/eqcheck.yaml.in $(TOOLS)/strip_ports.py,$(call eqcheck_options,$*))
 
-$(BUILD)/%/eqcheck/pass: $(BUILD)/%/eqcheck/inputs.md5
+$(BUILD)/%/equiv/pass: $(BUILD)/%/equiv/inputs.md5
 	@echo "equivalence of $* in $(@D)"
 	@rm -f $@
 	@$(TOOLS)/eqcheck.sh $(call eqcheck_options,$*)
 	@touch $@
 
-# The placed netlist holds the scan flops and chains. scan_en is held at 0 and scan_out
-# is taken off both sides, so the chains stay out of the comparison.
-$(BUILD)/%/eqcheck_place/inputs.md5: $(BUILD)/%/place/place.log FORCE
-	$(call content_stamp,$(BUILD)/$*/place/$*.v $(BUILD)/$*/synth/synth.v $($*_RTL) $(TOOLS)/eqcheck.sh $(TOOLS)/eqcheck.yaml.in $(TOOLS)/strip_ports.py,$(call eqcheck_options,$*,$(BUILD)/$*/place/$*.v,$(BUILD)/$*/eqcheck_place))
+# The placed netlist holds the scan flops and chains. scan_en and test_mode are held at 0 and
+# scan_out is taken off both sides, so the chains stay out of the comparison.
+# The placed netlist is proved equal to the synthesized one, which is itself proved equal to the
+# RTL above. Proved against the RTL in one step, the scan flops left the search without an answer
+# after 15 minutes; the two steps take about three minutes together.
+placed_eqcheck_options = --top $(1) --netlist $(BUILD)/$(1)/place/$(1).v --stages none \
+  --files $(BUILD)/$(1)/equiv_place/golden.f --work $(BUILD)/$(1)/equiv_place --threads $(THREADS) \
+  --budget $(EQCHECK_BUDGET) \
+  $(foreach lib,$(SYNTH_LIBS) $($(1)_VIEWS),--lib $(lib)) \
+  $(foreach clock,$($(1)_CLOCKS),--clock $(clock)) \
+  $(foreach box,$($(1)_BOXES),--blackbox $(box)) \
+  --remove-port scan_out
 
-$(BUILD)/%/eqcheck_place/pass: $(BUILD)/%/eqcheck_place/inputs.md5
-	@echo "equivalence of the placed $* in $(@D)"
+$(BUILD)/%/equiv_place/inputs.md5: $(BUILD)/%/place/place.log FORCE
+	$(call content_stamp,$(BUILD)/$*/place/$*.v $(BUILD)/$*/synth/synth.v $(TOOLS)/eqcheck.sh $(TOOLS)/eqcheck.yaml.in $(TOOLS)/strip_ports.py,$(call placed_eqcheck_options,$*))
+
+$(BUILD)/%/equiv_place/pass: $(BUILD)/%/equiv_place/inputs.md5 $(BUILD)/%/equiv/pass
+	@echo "equivalence of the placed $* with its synthesized netlist in $(@D)"
 	@rm -f $@
-	@$(TOOLS)/eqcheck.sh $(call eqcheck_options,$*,$(BUILD)/$*/place/$*.v,$(@D))
+	@echo $(BUILD)/$*/synth/synth.v > $(@D)/golden.f
+	@$(TOOLS)/eqcheck.sh $(call placed_eqcheck_options,$*)
 	@touch $@
 
 # LAYOUT
@@ -133,7 +145,7 @@ define layout_stage
 	@mv $@.part $@
 endef
 
-.PRECIOUS: $(foreach stage,floorplan scan place,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/eqcheck_place/pass
+.PRECIOUS: $(foreach stage,floorplan scan place views,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/equiv_place/pass
 
 # $(call layout_inputs,level,stage)
 layout_inputs = $($(1)_SDC) $(wildcard $(SDC_DIR)/*.tcl) $($(1)_FLOW) $(LAYOUT_KIT) $($(1)_LAYOUT_INPUTS) \
@@ -164,12 +176,15 @@ VIEW_CORNERS := SS TT FF
 $(BUILD)/%/views/inputs.md5: $(BUILD)/%/place/place.log FORCE
 	$(call content_stamp,$(BUILD)/$*/place/$*.odb $(call layout_inputs,$*,views) $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) $(LAYOUT_VERSION))
 
-define view_rule
-$$(BUILD)/%/views/$(1).log: $$(BUILD)/%/views/inputs.md5
-	$$(call layout_stage,$$*,views,CORNER=$(1))
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
-.PRECIOUS: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/%/views/$(corner).log)
+$(BUILD)/%/views/views.log: $(BUILD)/%/views/inputs.md5
+	@echo "views of $* in $(@D)"
+	@rm -f $@ $@.part
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$(call layout_command,$*,views,CORNER=$$corner)" >> $@.part; \
+	  $(call layout_command,$*,views,CORNER=$$corner) >> $@.part 2>&1 \
+	    || { tail -n 30 $@.part >&2; echo "views of $* failed: $@.part" >&2; exit 1; }; \
+	done
+	@mv $@.part $@
 
 # SIMULATION
 # Cell models come from the kit's Liberty, because Verilator runs the kit's

@@ -259,11 +259,26 @@ module carrier_branch #(
   reg               read_first;
   reg               read_last;
 
-  wire [31:0] slot_value = samples[32*read_slot +: 32];
+  // Padded to a power of two, so that no index can select past the end.
+  localparam SLOTS = 1 << SLOT_BITS;
+  wire [32*SLOTS-1:0] samples_padded;
+  wire [16*SLOTS-1:0] coefficients_padded;
+
+  assign samples_padded[32*TAPS-1:0] = samples;
+  assign coefficients_padded[16*TAPS-1:0] = coefficients;
+
+  generate
+    if (SLOTS > TAPS) begin : padding
+      assign samples_padded[32*SLOTS-1:32*TAPS] = {(32*(SLOTS-TAPS)){1'b0}};
+      assign coefficients_padded[16*SLOTS-1:16*TAPS] = {(16*(SLOTS-TAPS)){1'b0}};
+    end
+  endgenerate
+
+  wire [31:0] slot_value = samples_padded[32*read_slot +: 32];
 
   // Loaded every cycle: outside a word the tap and slot stand still, so the registers hardly toggle.
   always @(posedge clk) begin
-    mac_coefficient <= coefficients[16*mac_tap +: 16];
+    mac_coefficient <= coefficients_padded[16*mac_tap +: 16];
     mac_sample <= mac_rail ? slot_value[31:16] : slot_value[15:0];
   end
 

@@ -247,8 +247,10 @@ module lane_registers #(
 
   // READ BACK
   wire [15:0] frequency_value = frequency_setting[16*reg_addr[2:0] +: 16];
+  // The row is padded to 32 taps, so that no address can select past the end.
   wire [16*TAPS-1:0] coefficient_row = coefficient_setting[16*TAPS*coefficient_carrier +: 16*TAPS];
-  wire [15:0] coefficient_value = coefficient_row[16*coefficient_tap +: 16];
+  wire [511:0] coefficient_row_padded = {{(16*(32-TAPS)){1'b0}}, coefficient_row};
+  wire [15:0] coefficient_value = coefficient_row_padded[16*coefficient_tap +: 16];
 
   assign reg_rdata = ({16{select_ctrl}} & {14'd0, ctrl_setting})
                    | ({16{select_dc_shift}} & {12'd0, dc_shift_setting})

@@ -78,7 +78,7 @@ module fribourg_ddc (
 
   // LANES
   // The ring and the four scan chains run west to east through the lanes. The top's own scan
-  // segment is stitched in layout, so scan_out is tied low here.
+  // segment is stitched in layout between lane 7 and scan_out.
   wire [1023:0] word_data;
   wire [7:0]    word_req;
   wire [7:0]    word_ack;
@@ -87,7 +87,7 @@ module fribourg_ddc (
 
   assign ring_hop[8:0] = ring_in;
   assign scan_hop[3:0] = scan_in;
-  assign scan_out = 4'b0000;
+  assign scan_out = scan_hop[35:32];
 
   ddc_lane u_lane0 (
     .lane_clk   (lane_clk_0),

@@ -22,6 +22,7 @@ estimate_parasitics -placement
 check_constrained
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 save_stage place

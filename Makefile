@@ -115,7 +115,7 @@ ci-flow:
 define signoff_only
 	@mkdir -p $(BUILD)/signoff
 	@echo "sign-off of $(1): $(2)"
-	@status=0; $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --only $(2) --out $(BUILD)/signoff/$(1).bench \
+	@status=0; $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only $(2) --out $(BUILD)/signoff/$(1).bench \
 	  > $(BUILD)/signoff/$(1).bench.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN) |^ +(fail|error|note: survivor)|^figures' $(BUILD)/signoff/$(1).bench.log; \
 	verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$(1).bench.log | tail -n 1); \
@@ -124,6 +124,7 @@ define signoff_only
 endef
 
 BENCH_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
 
 bench:
 	$(call signoff_only,ddc_lane,$(BENCH_CHECKS))

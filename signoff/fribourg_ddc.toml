@@ -62,3 +62,9 @@ reason = "scan flops are swapped in and stitched by the layout scripts"
 workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+
+# The lane is a hardened block with a bench and a mutant draw of its own (signoff/ddc_lane.toml);
+# the top's draw is kept to the top's own logic, the shared ring node and the wrappers.
+[[mutants.keep]]
+module = "ddc_lane"
+reason = "hardened lane, mutated and caught at its own level by the lane bench"

@@ -158,7 +158,8 @@
       "+test=underflow",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring_access"
+      "+test=ring_access",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

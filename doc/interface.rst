@@ -258,6 +258,8 @@ Baseband stream
   ``bb_ready`` are both high.
 - While ``bb_valid`` is high and ``bb_ready`` is low, ``bb_valid``, ``bb_data``
   and ``bb_lane`` hold.
+- ``bb_valid`` never waits for ``bb_ready``. A word that reaches an empty output
+  register is offered at once, with ``bb_ready`` high or low.
 - Words leave in read order: lanes 0 to 7 within a tick, ticks in order.
   ``bb_lane`` gives the lane of each word.
 - A read is issued only when its word has a place. The places are the output

@@ -612,7 +612,12 @@ Scan
 
 Every flop except the first stage of each synchronizer and the reset
 synchronizers becomes a scan flop after synthesis. The RTL declares the scan
-ports and ties ``scan_out`` to 0, and the chains are stitched in layout.
+ports. The lane ties its ``scan_out`` to 0, the top passes lane 7's chains to
+its ``scan_out``, and the chains are stitched in layout (the top's own segment
+between lane 7 and ``scan_out``). In test mode every clock of both levels comes
+from ``scan_clk`` through the partition's clock muxes, and the reset
+synchronizers pass their reset straight through; the top bench's ``test_mode``
+run sends ring packets with ``ring_clk`` stopped to show it.
 
 - Each partition has four chains, running from west to east.
 - At the top, chain k runs from ``scan_in[k]`` through lanes 0 to 7, then the

@@ -22,6 +22,7 @@ module fribourg_ddc_tb;
   wire  [8:0]   ring_out;
   logic         scan_clk = 1'b0;
   wire  [3:0]   scan_out;
+  logic         test_run = 1'b0;  // test mode: every clock of the design from scan_clk
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -63,13 +64,13 @@ module fribourg_ddc_tb;
     .bb_valid     (bb_valid),
     .bb_ready     (bb_ready),
     .bb_frame     (bb_frame),
-    .ring_clk     (ring_clk),
+    .ring_clk     (test_run ? 1'b0 : ring_clk),
     .ring_rst_n   (ring_rst_n),
     .ring_in      (ring_in),
     .ring_out     (ring_out),
-    .scan_clk     (scan_clk),
+    .scan_clk     (test_run ? ring_clk : scan_clk),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_run),
     .scan_in      (4'b0000),
     .scan_out     (scan_out)
   );
@@ -1425,6 +1426,24 @@ module fribourg_ddc_tb;
     int value;
     steps::start("top_workload", 4, no_delays, 5);
 
+    // bb_valid does not wait for bb_ready: with ready held low from a cycle without a word, the next word is offered
+    @(posedge core_clk);
+    while (bb_valid !== 1'b0)
+      @(posedge core_clk);
+    ready_hold_low = 1'b1;
+    begin
+      bit offered = 1'b0;
+      repeat (12) begin
+        @(posedge core_clk);
+        if (bb_valid === 1'b1)
+          offered = 1'b1;
+      end
+      if (!offered)
+        fail("bb_valid waited for bb_ready: no word offered in 12 cycles with ready low");
+    end
+    ready_hold_low = 1'b0;
+    steps::wait_ticks(2);
+
     // random ready, with room for the stream to keep up
     ready_percent = 45;
     ready_random = 1'b1;
@@ -1885,6 +1904,16 @@ module fribourg_ddc_tb;
     read_check(TOP_HOP, TOP_CTRL, ENABLE | REALIGN);
     ring_controller::run_batch("top read-back");
 
+    // each lane delay keeps its value through writes and reads of the other registers
+    for (int lane = 0; lane < LANES; lane++)
+      write_check(TOP_HOP, TOP_LANE_DELAY + lane, 16'h0011 * lane + 1, ACK);
+    write_check(TOP_HOP, TOP_PLAYOUT, 16'h0020, ACK);
+    write_check(TOP_HOP, TOP_IDLE, 16'h00A5, ACK);
+    read_check(TOP_HOP, TOP_CTRL, ENABLE | REALIGN);
+    for (int lane = 0; lane < LANES; lane++)
+      read_check(TOP_HOP, TOP_LANE_DELAY + lane, 16'h0011 * lane + 1);
+    ring_controller::run_batch("top lane delays");
+
     // back to back: APPLY, then a refused write, and REALIGN reads 0 after the load
     ring_controller::ring_send(1'b1, TOP_HOP, TOP_PLAYOUT, 16'h0010, id);
     ids.push_back(id);
@@ -2014,11 +2043,37 @@ module fribourg_ddc_tb;
       "core_reset":           run_core_reset();
       "ring_reset":           run_ring_reset();
       "ring_access":          run_ring_access();
+      "test_mode":            run_test_mode();
       default:                fail($sformatf("no run named %s", test_name));
     endcase
     $display("BENCH PASS");
     $finish;
   end
+
+  // Test mode alone: ring_clk stopped at the pin and every clock taken from scan_clk, so a packet comes back
+  // only if every node, in the top and in each lane, is clocked through its clock mux.
+  task automatic run_test_mode();
+    int taps;
+
+    test_run = 1'b1;
+    ring_defaults();
+    repeat (3) @(negedge ring_clk);
+    ring_release_request = 1'b1;
+    while (ring_rst_n !== 1'b1)
+      @(negedge ring_clk);
+    @(negedge ring_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    read_check(TOP_HOP, TOP_PLAYOUT, 16'h0010);
+    ring_controller::run_batch("top node in test mode");
+    ring_controller::read_register(0, 'h08, taps);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_check(lane, 'h08, taps);
+      write_check(lane, LANE_DC_SHIFT, 5 + lane, ACK);
+      read_check(lane, LANE_DC_SHIFT, 5 + lane);
+    end
+    ring_controller::run_batch("lane nodes in test mode");
+  endtask
 
   initial begin : watchdog
     #(80us);

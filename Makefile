@@ -54,7 +54,7 @@ floorplan_check = DESIGN=$(1) DEF=$(2) LANE_VIEWS=$(LANE_VIEWS) \
 
 # TARGETS
 .PHONY: synth-lane synth-top equiv-lane equiv-top models test bench cases cases-check
-.PHONY: place-lane place-top views-lane equiv-lane-placed early-lane early-top signoff picture
+.PHONY: place-lane place-top cts-lane views-lane equiv-lane-placed early-lane early-top signoff picture
 .PHONY: check-floorplan check-floorplan-bad ci-flow
 
 synth-lane: $(BUILD)/ddc_lane/synth/synth.v
@@ -65,6 +65,7 @@ models: $(CELL_MODELS)
 
 place-lane: $(BUILD)/ddc_lane/place/place.log
 place-top: $(BUILD)/fribourg_ddc/place/place.log
+cts-lane: $(BUILD)/ddc_lane/cts/cts.log
 views-lane: $(LANE_VIEWS)/views.log
 equiv-lane-placed: $(BUILD)/ddc_lane/equiv_place/pass
 
@@ -163,11 +164,11 @@ signoff:
 	$(SIGNOFF) run signoff/fribourg_ddc.toml -j $(THREADS) --out $(BUILD)/signoff/fribourg_ddc
 
 # PICTURES
+# The placed lane with each cell coloured by its unit, in the order of LANE_UNITS.
+LANE_UNITS := u_frontend/u_capture,u_frontend/u_sinc3,u_frontend/u_cic,u_frontend/u_dc,u_frontend/u_timing,u_frontend,u_carrier0,u_carrier1,u_carrier2,u_carrier3,u_registers,u_port
+KIT_LEFS   := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 picture: $(BUILD)/ddc_lane/place/place.log
 	@mkdir -p runs/images
-	DESIGN=ddc_lane BUILD=$(BUILD) DEF=$(BUILD)/ddc_lane/place/ddc_lane.def IMAGE=runs/images/ddc_lane_place.png \
-	  RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
-	@if test -f $(BUILD)/fribourg_ddc/place/place.log; then \
-	  DESIGN=fribourg_ddc BUILD=$(BUILD) LANE_VIEWS=$(LANE_VIEWS) DEF=$(BUILD)/fribourg_ddc/place/fribourg_ddc.def \
-	  IMAGE=runs/images/fribourg_ddc_place.png RESOLUTION=1 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl >> $(BUILD)/picture.log 2>&1; fi
+	$(PYTHON_EXE) flow/common/unit_picture.py --def $(BUILD)/ddc_lane/place/ddc_lane.def \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) --units $(LANE_UNITS) --png runs/images/ddc_lane_place.png

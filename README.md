@@ -10,6 +10,11 @@ baseband. A register ring at 100 MHz configures every lane and the top.
 
 ![Placed lane, 82.9 x 129.6 um](runs/images/ddc_lane_place.png)
 
+The placed lane (82.9 x 129.6 um, run lane-place-2), one colour per unit: capture (red) and first stage
+(green) over the SerDes pins in the south, the CIC (blue) across the southern third, the DC loop (orange) and
+timing loop (purple) above it, the register block (lavender) in the middle, the four carriers (magenta, lime,
+pink, teal from west to east) in the north, and the word port (brown) along the north edge.
+
 The design is **not signed off**. This state is the trial netlist: specification, reference model, full-size
 RTL at TAPS = 12, benches, constraints, and both levels placed on their floorplans. Clock trees, routing and a
 whole sign-off run are the next milestone. Open items stand in `signoff/pending`.
@@ -20,15 +25,19 @@ Figures come from the runs named in the last column, recorded in `runs/` with th
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane clock, setup at SS (placed, ideal clocks, 5% OCV, 3% uncertainty) | 813.8 ps, WNS no worse than -41 ps at placement | see runs/runs.rst | lane placement |
-| Lane throughput | one word per 40 lane cycles | 39.97 cycles per word | lane bench, workload |
-| Top throughput | one word per 4 core cycles | 4.00 cycles per word | top bench, workload |
-| Lane size | about 27,000 cells, TAPS 12 to 20 | 34,238 cells at TAPS = 12 (synthesis) | lane placement |
-| Top's own size | about 12,000 cells | about 15,000 cells (synthesis, lane as black box) | first synthesis |
-| Lane utilization | 58% | 59.0% | lane placement |
-| Top utilization, channels | 52%, channels of at most 12 um | 52.2%, 12 um (trial) | top placement trial |
-| Equivalence | placed netlist equal to the RTL | proved in two steps | lane placement |
-| Insertion, skew, schedule, hold buffers, SLVT share, idle power, IR drop | see the plan | not measured yet | next milestone |
+| Lane setup at SS (placed, ideal clocks, 5% OCV, 3% uncertainty) | 813.8 ps; WNS no worse than -41 ps at placement | WNS +4.98 ps, TNS 0 | lane-place-2 |
+| Lane hold at SS (placed, ideal clocks) | 8 ps uncertainty | WNS +29.56 ps | lane-place-2 |
+| Lane throughput | one word per 40 lane cycles | 39.97 cycles per word | benches-1 |
+| Top throughput | one word per 4 core cycles | 4.00 cycles per word | benches-1 |
+| Lane size | about 27,000 cells; TAPS 12 to 20 | 34,433 cells at TAPS = 12 | lane-place-2 (synthesis) |
+| Top's own size | about 12,000 cells | 15,293 cells | CI synthesis of the top at 7938baa |
+| Lane utilization | 58% | 59.0%, outline 82.9 x 129.6 um | lane-place-2 |
+| Top utilization and channels | 52%, channels of at most 12 um | 52.2%, 12 um | top-place-trial |
+| Equivalence | placed netlist equal to the RTL | proved in two steps | lane-place-2 |
+| Bench mutants | 26 of 30 and 14 of 20 | lane pass; top 23 of 30 before three new tests | benches-1, benches-2 |
+| Insertion, skew, schedule, hold buffers, SLVT share, idle power, IR drop, sign-off timing | see the plan | not measured yet | next milestone |
+
+The runs are recorded in `runs/runs.rst`, each with its RTL commit.
 
 ## Use
 

@@ -42,7 +42,7 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version; $(EQCHECK) --version; $(POPPY) --
 # the sums of its inputs or its settings change, so file dates never trigger a rerun.
 .PHONY: FORCE
 FORCE:
-.PRECIOUS: $(foreach stage,synth equiv floorplan scan place views equiv_place,$(BUILD)/%/$(stage)/inputs.md5)
+.PRECIOUS: $(foreach stage,synth equiv floorplan scan place cts views equiv_place,$(BUILD)/%/$(stage)/inputs.md5)
 
 # $(call content_stamp,files,settings)
 define content_stamp
@@ -145,10 +145,15 @@ define layout_stage
 	@mv $@.part $@
 endef
 
-.PRECIOUS: $(foreach stage,floorplan scan place views,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/equiv_place/pass
+.PRECIOUS: $(foreach stage,floorplan scan place cts views,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/equiv_place/pass
 
-# $(call layout_inputs,level,stage)
-layout_inputs = $($(1)_SDC) $(wildcard $(SDC_DIR)/*.tcl) $($(1)_FLOW) $(LAYOUT_KIT) $($(1)_LAYOUT_INPUTS) \
+# A level's clock and ECO settings count only for the stage that reads them.
+STAGE_SETTINGS := clock eco
+
+# $(call layout_inputs,level,stage[,settings of the level])
+layout_inputs = $($(1)_SDC) $(wildcard $(SDC_DIR)/*.tcl) $(LAYOUT_KIT) $($(1)_LAYOUT_INPUTS) \
+  $(filter-out $(foreach name,$(STAGE_SETTINGS),%/$(name).tcl),$($(1)_FLOW)) \
+  $(foreach name,$(3),flow/$(1)/$(name).tcl) \
   $(foreach script,design checks chains pins $(2),flow/common/$(script).tcl)
 
 $(BUILD)/%/floorplan/inputs.md5: $(BUILD)/%/synth/synth.v FORCE
@@ -168,6 +173,12 @@ $(BUILD)/%/place/inputs.md5: $(BUILD)/%/scan/scan.log FORCE
 
 $(BUILD)/%/place/place.log: $(BUILD)/%/place/inputs.md5
 	$(call layout_stage,$*,place)
+
+$(BUILD)/%/cts/inputs.md5: $(BUILD)/%/place/place.log FORCE
+	$(call content_stamp,$(BUILD)/$*/place/$*.odb $(call layout_inputs,$*,cts,clock),$(call layout_command,$*,cts) $(LAYOUT_VERSION))
+
+$(BUILD)/%/cts/cts.log: $(BUILD)/%/cts/inputs.md5
+	$(call layout_stage,$*,cts)
 
 # Views of a placed partition for the level above: Liberty at each corner, each in a session
 # of its own, and the abstract with the slow one.

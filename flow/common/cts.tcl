@@ -1,0 +1,190 @@
+source [file join [file dirname [info script]] design.tcl]
+load_design place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $flow_dir/$design/clock.tcl
+
+# Adds one buffer in front of a single load pin and returns the new instance.
+proc buffer_before {pin cell location name} {
+  lappend ::delay_buffers [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  lindex $::delay_buffers end
+}
+set delay_buffers {}
+
+# Midway between early and late, as the port budgets count it.
+proc pin_arrival {pin} {
+  set pin [get_pins $pin]
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc pins_by_net {pattern} {
+  set nets {}
+  foreach pin [get_pins $pattern] {
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  return $nets
+}
+
+# EARLY GROUPS
+# Their clock pins come off the net before the tree and go back on the tree net nearest their
+# arrival after it, so that the builder does not balance them with the registers.
+set early_nets {}
+foreach {pattern offset} $early_groups {
+  foreach pin [get_pins $pattern] {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    dict lappend early_nets $offset [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# ROOT CELLS
+foreach {cell location} $root_cells {
+  place_inst -name $cell -location $location -status FIRM
+}
+
+# TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -apply_ndr $clock_ndr
+estimate_parasitics -placement
+
+# The pre-tree offsets of the SDC sit on pins as ideal latency, which would hide every branch
+# measured or built below.
+unset_clock_latency [all_registers -clock_pins]
+set ::clock_tree_built 1
+set tree_mean [mean_clock_arrival $clock_name]
+puts [format "cts: %s tree mean %.1f ps" $clock_name $tree_mean]
+
+# ROOT DELAY
+set delay_stages_max 40
+# Each stage goes in front of the last, so the chain grows back toward the port and all of it
+# stands beside the pin.
+if {$root_delay_pin ne ""} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [[[ord::get_db_block] findBTerm $root_delay_port] getBBox]
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set root_delay_location [list \
+    [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($scale)}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($scale)}]]
+  set reference [lindex [all_registers -clock $clock_name -clock_pins] 0]
+  set start [pin_arrival $reference]
+  set load $root_delay_pin
+  set stage_delay 0
+  set stages 0
+  while {$tree_mean + [pin_arrival $reference] - $start + $stage_delay / 2 < $root_delay_target} {
+    if {$stages >= $delay_stages_max} {
+      error "cts: root delay still short of $root_delay_target ps after $stages stages"
+    }
+    set before [pin_arrival $reference]
+    set buffer [buffer_before $load $root_delay_buffer $root_delay_location root_delay_[incr stages]]
+    set load [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
+    set stage_delay [expr {[pin_arrival $reference] - $before}]
+  }
+  puts [format "cts: root delay of %d stages, %.1f ps" $stages [expr {[pin_arrival $reference] - $start}]]
+}
+
+# LATE GROUPS
+set delay_stages_max 40
+# One branch for each leaf net that holds part of a group, grown from the sinks back toward the
+# leaf until the mean of its pins reaches the schedule.
+set schedule_mean [mean_clock_arrival $clock_name]
+foreach {pattern offset} $late_groups {
+  set target [expr {$schedule_mean + $offset}]
+  set branch 0
+  dict for {net pins} [pins_by_net $pattern] {
+    incr branch
+    set anchor [[[[ord::get_db_block] findITerm [lindex $pins 0]] getInst] getLocation]
+    set location [lmap coordinate $anchor {expr {double($coordinate) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
+    set buffer [insert_buffer -buffer_cell $late_buffer -load_pins [get_pins $pins] -location $location \
+      -buffer_name late_${branch}_1 -net_name late_${branch}_net]
+    lappend delay_buffers $buffer
+    set stages 1
+    set stage_delay 0
+    while {[mean_arrival $pins] + $stage_delay / 2 < $target} {
+      if {$stages >= $delay_stages_max} {
+        error "cts: late branch $branch still short of $target ps after $stages stages"
+      }
+      set before [mean_arrival $pins]
+      set load [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
+      set buffer [buffer_before $load $late_buffer $location late_${branch}_[incr stages]]
+      set stage_delay [expr {[mean_arrival $pins] - $before}]
+    }
+    puts [format "cts: late branch %d on %s, %d pins, %d stages, mean %.1f ps" $branch $net \
+      [llength $pins] $stages [mean_arrival $pins]]
+  }
+}
+
+# The delay stages are kept out of repair, which would take them for slow buffers.
+foreach buffer $delay_buffers {
+  set_dont_touch $buffer
+}
+
+# EARLY GROUPS BACK ON THE TREE
+dict for {offset members} $early_nets {
+  set target [expr {$schedule_mean + $offset}]
+  set best ""
+  foreach net [get_nets -hierarchical clknet_*] {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set gap [expr {abs([pin_arrival $driver] - $target)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap [get_full_name $net]]
+    }
+  }
+  set net [[ord::get_db_block] findNet [lindex $best 1]]
+  foreach member $members {
+    [lindex $member 0] connect $net
+  }
+  puts [format "cts: %d early pins on %s, %.1f ps from their schedule" [llength $members] [lindex $best 1] [lindex $best 0]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+read_constraints $sdc_file
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+check_constrained
+report_cts
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+foreach clock [all_clocks] {
+  puts [format "cts: %s mean arrival %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+set scheduled [lmap pin [get_pins [dict keys [concat $late_groups $early_groups]]] {get_full_name $pin}]
+set arrivals {}
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+  if {[get_full_name $pin] ni $scheduled} {
+    lappend arrivals [pin_arrival $pin]
+  }
+}
+set arrivals [lsort -real $arrivals]
+puts [format "cts: %s sinks off the schedule %d, arrival %.1f to %.1f ps, mean %.1f ps" $clock_name \
+  [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+foreach {pattern offset} [concat $late_groups $early_groups] {
+  set pins [get_pins $pattern]
+  puts [format "cts: %s mean arrival %.1f ps, scheduled %+g ps" $pattern [mean_arrival $pins] $offset]
+  report_checks -path_delay min -to [get_cells -of_objects $pins] -format full_clock_expanded
+  report_checks -path_delay max -to [get_cells -of_objects $pins] -format full_clock_expanded
+}
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+save_stage cts

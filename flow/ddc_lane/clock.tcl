@@ -1,0 +1,30 @@
+# WIRES
+# Clock wires are estimated on M5, whose 19 ohm/um is far below the platform's default.
+set_wire_rc -clock -layer M5
+
+# TREE
+set clock_name lane_clk
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_max_skew 100
+set clock_ndr none
+set root_cells {}
+
+# ROOT DELAY
+# The tree is timed from the lane's pin, and the top's buffered wire from its south pin adds
+# about 25 ps, so 570 ps here is the specification's 595 ps from the top pin. The chain sits
+# ahead of the clock mux, so scan_clk reaches the lane registers without it, as it reaches
+# the ring registers.
+set root_delay_port lane_clk
+set root_delay_pin u_lane_clk_mux/u_gate0/A
+set root_delay_buffer BUFx4_ASAP7_75t_L
+set root_delay_target 570
+
+# SKEW SCHEDULE
+set late_groups {u_frontend/u_capture/capture_word*/CLK 305}
+set late_buffer BUFx4_ASAP7_75t_L
+set early_groups {}
+
+# REPAIR
+set setup_margin 0
+set hold_margin 6

@@ -1911,6 +1911,8 @@ module fribourg_ddc_tb;
     write_check(TOP_HOP, TOP_IDLE, 16'h00A5, ACK);
     read_check(TOP_HOP, TOP_CTRL, ENABLE | REALIGN);
     for (int lane = 0; lane < LANES; lane++)
+      read_check(TOP_HOP, 'h08 + lane, 0, lane < 2 ? ACK : BADADDR);
+    for (int lane = 0; lane < LANES; lane++)
       read_check(TOP_HOP, TOP_LANE_DELAY + lane, 16'h0011 * lane + 1);
     ring_controller::run_batch("top lane delays");
 

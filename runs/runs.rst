@@ -65,6 +65,15 @@ reached yet.
      - n/a
      - n/a
      - lane 10 of 10 runs, top 10 of 10; mutants lane pass, top 23 of 30
+   * - ``lane-cts-trial``
+     - 00d36ce
+     - clock tree
+     - +21.53
+     - 0
+     - +10.03 (FF -3.65)
+     - n/a
+     - n/a
+     - 60.3%, 319 clock and 66 hold buffers
    * - ``benches-2``
      - 00d36ce
      - RTL benches
@@ -76,4 +85,4 @@ reached yet.
      - top 11 of 11 runs; the three top survivors caught by hand-built mutants
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
-``benches.rst``, ``top_placement.rst``.
+``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``.

@@ -48,6 +48,17 @@ fail on a mutant built by hand (``benches-2``):
      - new run ``test_mode``: ring packets with ``ring_clk`` stopped, every node
        clocked from ``scan_clk``
 
+The first read-back of the delays did not catch survivor 26 in the sign-off
+draw, which inverts the write enable of one lane's delay only: the traffic
+between writing and reading the delays had addresses ending in 0, 1 and 2. The
+run now reads 0x08 to 0x0F in between, so every lane's delay sees a packet
+with its own low address bits, and a hand-built mutant on lane 5 fails it.
+With that, ``benches-2`` (benches of af5cb31)::
+
+    fribourg_ddc
+    PASS  bench        24 of 24 items passed, 48 s
+    PASS  mutants      3 of 3 items passed, 187 s
+
 Survivors still standing, with the reason no test reaches them here:
 
 - lane 17: ``ack_seen`` left out of "apply open" changes only the 30 ns between
@@ -58,7 +69,8 @@ Survivors still standing, with the reason no test reaches them here:
   between outputs, so the register loads the same value a cycle later and the
   mixer, which reads it later still, sees no difference. We take it as
   equivalent, without a proof.
-- top 7: the FIFO clock gate held open changes power only.
+- top 7: the read-path clock gate's test enable held high keeps the gate open,
+  which changes power only.
 - top 10: the copies' reset synchronizer without its test-mode bypass changes
   the reset release in test mode by two ``scan_clk`` edges; the ``test_mode``
   run does not look at that release.

@@ -56,6 +56,15 @@ reached yet.
      - n/a
      - n/a
      - 762.9 x 254.9 um, 52.2%
+   * - ``top-place-1``
+     - 00d36ce
+     - global placement
+     - -96.54
+     - -12,130
+     - +31.66
+     - n/a
+     - n/a
+     - 762.9 x 254.9 um, 52.2%, chains 963 to 964
    * - ``benches-1``
      - 00d36ce
      - RTL benches
@@ -75,14 +84,14 @@ reached yet.
      - n/a
      - 60.3%, 319 clock and 66 hold buffers
    * - ``benches-2``
-     - 00d36ce
+     - 00d36ce, bench af5cb31
      - RTL benches
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - top 11 of 11 runs; the three top survivors caught by hand-built mutants
+     - top 11 of 11 runs; top mutants 26 of 30 caught, control draw passes
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``.

@@ -27,3 +27,18 @@ from a placed lane. The RTL was that of the first top, before its first commit
 
 The outline came out at 762.9 x 254.9 um, against the plan's first 680 x 210 um,
 because the lanes grew to 82.9 x 129.6 um. The channels are 12 um.
+
+Run ``top-place-1`` repeated the placement on the committed RTL (00d36ce), after
+the CI run of af5cb31 had placed the lane and written its views, with
+``make place-top``::
+
+    Startpoint: lane_data_0[10] (input port clocked by lane_clk_0)
+    Endpoint: u_lane0 (rising edge-triggered flip-flop clocked by lane_clk_0)
+    worst slack max -96.54
+    tns max -12130.41
+    worst slack min 31.66
+    Design area 100300 um^2 52% utilization.
+    floorplan_check: fribourg_ddc utilization 52.2%, chains {963 964 964 964}, 0 failures
+
+The failing paths are the same SerDes inputs into the lanes' pre-tree view, and
+nothing else fails.

@@ -32,9 +32,10 @@ Figures come from the runs named in the last column, recorded in `runs/` with th
 | Lane size | about 27,000 cells; TAPS 12 to 20 | 34,433 cells at TAPS = 12 | lane-place-2 (synthesis) |
 | Top's own size | about 12,000 cells | 15,293 cells | CI synthesis of the top at 7938baa |
 | Lane utilization | 58% | 59.0%, outline 82.9 x 129.6 um | lane-place-2 |
-| Top utilization and channels | 52%, channels of at most 12 um | 52.2%, 12 um | top-place-trial |
+| Top utilization and channels | 52%, channels of at most 12 um | 52.2%, 12 um, outline 762.9 x 254.9 um | top-place-1 |
+| Top setup at SS (placed, ideal clocks) | 1017.2 ps | WNS -96.54 ps, all on lane_data into the lanes' pre-tree view | top-place-1 |
 | Equivalence | placed netlist equal to the RTL | proved in two steps | lane-place-2 |
-| Bench mutants | 26 of 30 and 14 of 20 | lane pass; top 23 of 30 before three new tests | benches-1, benches-2 |
+| Bench mutants | 26 of 30 and 14 of 20 at each level | lane pass; top 26 of 30 and control pass | benches-1, benches-2 |
 | Insertion, skew, schedule, hold buffers, SLVT share, idle power, IR drop, sign-off timing | see the plan | not measured yet | next milestone |
 
 The runs are recorded in `runs/runs.rst`, each with its RTL commit.

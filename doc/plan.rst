@@ -654,6 +654,10 @@ is set by the north edge, which carries 130 pins (``word_data``, ``word_req``,
   pins sit at the north end of their edges.
 - The lane routes on M1 to M6 and carries its supply pins on M6.
 
+The first synthesis gave 5,262 um\ :sup:`2` of cells (34,433 cells) at
+TAPS = 12, so the placed lane takes 82.944 x 129.6 um at 58% (59.0% after
+placement, run lane-place-2 in runs). The outline is fixed at RTL freeze.
+
 Top outline
 -----------
 
@@ -662,6 +666,10 @@ The top's core holds eight lanes (62,720 um\ :sup:`2`), eight SRAMs of 16.72 x
 um\ :sup:`2`), 75,876 um\ :sup:`2` in all. At 52% this needs 146,000
 um\ :sup:`2`, which a core of 676 x 216 um gives (52.0%). With a 2 um margin
 the outline is 680 x 220 um.
+
+With the measured lane and about 15,300 cells of the top's own, the placed top
+takes 762.9 x 254.9 um at 52.2% (run top-place-1). The figures below are the
+first estimate, from which the floorplan scripts take their structure.
 
 - Width: a 16 um west strip, eight lanes of 70 um with seven channels of 12 um
   (644 um) and a 16 um east strip.
@@ -754,6 +762,14 @@ accepted from 12 to 19. The upper end is 19 because a borrow can shorten a word
 period to 39 lane cycles, and the MAC needs 2 x TAPS cycles. TAPS is set from
 the first synthesis count to come nearest 27,000 lane cells, and the default
 stands in the lane RTL. The top places the lanes without a parameter override.
+
+The first synthesis (run synth-taps) counted 34,198 cells at TAPS = 12 and
+38,938 at 20, about 590 cells a tap, so no TAPS in the accepted range comes
+near 27,000 and TAPS = 12, the nearest, is the default. Most of the excess is
+in units sized low above: the CIC (6,000 cells, with 2,080 comb delay
+registers at the lane rate), the timing loop with its two Gardner products
+(3,500), the register block with its ring settings and shadows (4,800) and
+four carriers of 4,400 each.
 
 Reference model and vectors
 ===========================

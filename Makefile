@@ -55,7 +55,7 @@ floorplan_check = DESIGN=$(1) DEF=$(2) LANE_VIEWS=$(LANE_VIEWS) \
 # TARGETS
 .PHONY: synth-lane synth-top equiv-lane equiv-top models test bench cases cases-check
 .PHONY: place-lane place-top cts-lane views-lane equiv-lane-placed early-lane early-top signoff picture
-.PHONY: check-floorplan check-floorplan-bad ci-flow
+.PHONY: check-floorplan check-floorplan-bad check-reset-x ci-flow
 
 synth-lane: $(BUILD)/ddc_lane/synth/synth.v
 synth-top: $(BUILD)/fribourg_ddc/synth/synth.v
@@ -96,6 +96,40 @@ check-floorplan-bad:
 	@grep -qE '^floorplan_check: ddc_lane .* [1-9][0-9]* failures$$' $(BUILD)/checks/floorplan_bad.log \
 	  || { tail -n 20 $(BUILD)/checks/floorplan_bad.log >&2; exit 1; }
 	@echo "floorplan_check rejects the bad lane"
+
+# RESET X CHECK
+# Each level starts with every register unknown, goes through all its resets, then idles for 400 ring
+# cycles. Its control outputs must be known from the middle of the reset on. word_data and bb_data
+# are not sampled, because they may be unknown while their request or valid is low.
+# The bad case is a copy of rtl/lane/ddc_lane.v in build/ with one line changed, which ties the word
+# port's reset inactive. Its word_req then stays unknown, and the check must reject it by its verdict.
+RESET_X := $(BUILD)/checks/reset_x
+
+# $(call reset_x_sim,case,bench,sources)
+reset_x_sim = printf '%s\n' $(SIM_MODELS) $(3) checks/reset_x_monitor.sv checks/$(2).sv > $(RESET_X)/$(1).f && \
+  $(call poppy_sim,$(RESET_X)/$(1).f,$(2),1) > $(RESET_X)/$(1).log 2>&1
+
+# $(call reset_x_verdict,case,level)
+reset_x_verdict = grep -hoE 'reset_x: .*' $(RESET_X)/$(1).log; \
+  grep -qE 'reset_x: $(2) (PASS|FAIL)' $(RESET_X)/$(1).log || { tail -n 20 $(RESET_X)/$(1).log; failed=1; }
+
+check-reset-x: $(CELL_MODELS)
+	@rm -rf $(RESET_X) && mkdir -p $(RESET_X)
+	@failed=0; \
+	$(call reset_x_sim,ddc_lane,reset_x_lane_tb,$(ddc_lane_RTL)) || failed=1; \
+	$(call reset_x_verdict,ddc_lane,ddc_lane); \
+	$(call reset_x_sim,fribourg_ddc,reset_x_top_tb,$(fribourg_ddc_RTL)) || failed=1; \
+	$(call reset_x_verdict,fribourg_ddc,fribourg_ddc); \
+	sed '/^  lane_port u_port/,/);/ s/(lane_reset_n)/(1'\''b1)/' rtl/lane/ddc_lane.v > $(RESET_X)/ddc_lane_bad.v; \
+	if test $$(diff rtl/lane/ddc_lane.v $(RESET_X)/ddc_lane_bad.v | grep -c '^>') -ne 1; then \
+	  echo "reset_x: the bad lane's edit no longer applies to rtl/lane/ddc_lane.v" >&2; failed=1; \
+	elif $(call reset_x_sim,ddc_lane_bad,reset_x_lane_tb,$(filter-out rtl/lane/ddc_lane.v,$(ddc_lane_RTL)) $(RESET_X)/ddc_lane_bad.v); then \
+	  echo "reset_x accepted the lane with its word port out of reset" >&2; failed=1; \
+	elif grep -q 'reset_x: ddc_lane FAIL' $(RESET_X)/ddc_lane_bad.log; then \
+	  echo "reset_x rejects the lane with its word port out of reset:"; \
+	  grep -hoE 'reset_x: .*' $(RESET_X)/ddc_lane_bad.log | sed 's/^/  /'; \
+	else tail -n 20 $(RESET_X)/ddc_lane_bad.log >&2; failed=1; fi; \
+	exit $$failed
 
 # Each step runs on its own, so that one failure does not hide the others.
 CI_FLOW_STEPS := place-lane equiv-lane-placed early-lane early-top check-floorplan check-floorplan-bad
@@ -145,7 +179,7 @@ cases-check:
 
 # CI
 # Every step runs, and the last line counts them.
-CI_STEPS := cases-check bench ci-flow
+CI_STEPS := cases-check bench check-reset-x ci-flow
 
 test:
 	@rm -f $(BUILD)/test.txt; mkdir -p $(BUILD)

@@ -55,7 +55,7 @@ floorplan_check = DESIGN=$(1) DEF=$(2) LANE_VIEWS=$(LANE_VIEWS) \
 # TARGETS
 .PHONY: synth-lane synth-top equiv-lane equiv-top models test bench cases cases-check
 .PHONY: place-lane place-top cts-lane views-lane equiv-lane-placed early-lane early-top signoff picture
-.PHONY: check-floorplan check-floorplan-bad check-reset-x ci-flow
+.PHONY: check-floorplan check-floorplan-bad check-reset-x check-scan ci-flow
 
 synth-lane: $(BUILD)/ddc_lane/synth/synth.v
 synth-top: $(BUILD)/fribourg_ddc/synth/synth.v
@@ -131,8 +131,29 @@ check-reset-x: $(CELL_MODELS)
 	else tail -n 20 $(RESET_X)/ddc_lane_bad.log >&2; failed=1; fi; \
 	exit $$failed
 
+# SCAN SHIFT
+# The placed lane shifts in test mode, and each netlist of tests/cases/scan_shift must be
+# rejected by the check's own verdict. It runs outside CI.
+SCAN_MODELS := $(CELL_MODELS) tb/models/asap7_icg.v
+SCAN_CASES  := $(wildcard tests/cases/scan_shift/*.v)
+
+# $(call scan_shift,netlist,folder)
+scan_shift = $(PYTHON) checks/scan_shift.py $(1) --models $(SCAN_MODELS) --work $(2) \
+  --compile "$(call verilator_build,$(2)/files.f,scan_shift_tb,$(2)/obj)"
+
+check-scan: $(BUILD)/ddc_lane/place/place.log $(CELL_MODELS)
+	@mkdir -p $(BUILD)/checks/scan_shift
+	@$(call scan_shift,$(BUILD)/ddc_lane/place/ddc_lane.v,$(BUILD)/checks/scan_shift/lane)
+	@for case in $(SCAN_CASES); do \
+	  work=$(BUILD)/checks/scan_shift/$$(basename $$case .v); \
+	  status=0; $(call scan_shift,$$case,$$work) > $$work.log 2>&1 || status=$$?; \
+	  if test $$status -ne 1 || ! grep -q '^scan_shift: FAIL ' $$work.log; then \
+	    tail -n 20 $$work.log >&2; echo "scan_shift did not reject $$case by its verdict" >&2; exit 1; fi; \
+	  echo "scan_shift rejects $$case: $$(grep -m 1 '^scan_shift: FAIL ' $$work.log)"; \
+	done
+
 # Each step runs on its own, so that one failure does not hide the others.
-CI_FLOW_STEPS := place-lane equiv-lane-placed early-lane early-top check-floorplan check-floorplan-bad
+CI_FLOW_STEPS := place-lane equiv-lane-placed early-lane early-top check-floorplan check-floorplan-bad check-scan
 
 ci-flow:
 	@rm -f $(BUILD)/ci-flow.txt; mkdir -p $(BUILD)
@@ -173,7 +194,7 @@ cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases/tests
 	@cp -r rtl $(BUILD)/cases/rtl
 	@$(PYTHON) model/gen_cases.py --root $(BUILD)/cases
-	@diff -r --exclude=floorplan_check $(BUILD)/cases/tests/cases tests/cases > $(BUILD)/cases/diff.txt \
+	@diff -r --exclude=floorplan_check --exclude=scan_shift $(BUILD)/cases/tests/cases tests/cases > $(BUILD)/cases/diff.txt \
 	  || { head -n 20 $(BUILD)/cases/diff.txt >&2; echo "cases-check: tests/cases differ from the generator" >&2; exit 1; }
 	@echo "cases-check: tests/cases equal the generator's output"
 

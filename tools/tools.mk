@@ -211,8 +211,8 @@ $(CELL_MODELS): $(BUILD)/models/inputs.md5
 	$(GATESYN) models $(foreach lib,$(MODEL_LIBS),--lib $(lib)) -o $@ > $(@D)/models.log 2>&1 \
 	  || { cat $(@D)/models.log >&2; exit 1; }
 
-# $(call poppy_sim,file list,bench top,seed)
-poppy_sim = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
+# $(call four_state_sim,file list,bench top,seed)
+four_state_sim = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
 
 # $(call verilator_build,file list,bench top,folder); run the result as FOLDER/VTOP
 verilator_build = $(VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) \

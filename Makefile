@@ -107,7 +107,7 @@ RESET_X := $(BUILD)/checks/reset_x
 
 # $(call reset_x_sim,case,bench,sources)
 reset_x_sim = printf '%s\n' $(SIM_MODELS) $(3) checks/reset_x_monitor.sv checks/$(2).sv > $(RESET_X)/$(1).f && \
-  $(call poppy_sim,$(RESET_X)/$(1).f,$(2),1) > $(RESET_X)/$(1).log 2>&1
+  $(call four_state_sim,$(RESET_X)/$(1).f,$(2),1) > $(RESET_X)/$(1).log 2>&1
 
 # $(call reset_x_verdict,case,level)
 reset_x_verdict = grep -hoE 'reset_x: .*' $(RESET_X)/$(1).log; \

@@ -83,6 +83,15 @@ reached yet.
      - n/a
      - n/a
      - 60.3%, 319 clock and 66 hold buffers
+   * - ``checks-1``
+     - 00d36ce
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - reset check both levels, scan shift of the placed lane: pass
    * - ``benches-2``
      - 00d36ce, bench af5cb31
      - RTL benches
@@ -94,4 +103,4 @@ reached yet.
      - top 11 of 11 runs; top mutants 26 of 30 caught, control draw passes
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
-``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``.
+``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``.

@@ -36,14 +36,16 @@ Figures come from the runs named in the last column, recorded in `runs/` with th
 | Top setup at SS (placed, ideal clocks) | 1017.2 ps | WNS -96.54 ps, all on lane_data into the lanes' pre-tree view | top-place-1 |
 | Equivalence | placed netlist equal to the RTL | proved in two steps | lane-place-2 |
 | Bench mutants | 26 of 30 and 14 of 20 at each level | lane pass; top 26 of 30 and control pass | benches-1, benches-2 |
-| Insertion, skew, schedule, hold buffers, SLVT share, idle power, IR drop, sign-off timing | see the plan | not measured yet | next milestone |
+| Four-state reset check | no control output unknown after reset | pass at both levels; a lane with its port out of reset fails | checks-1 |
+| Scan shift | a pattern through every chain | lane: 4 chains, 9,328 flops, pass; top not run yet | checks-1 |
+| Insertion, skew, schedule, hold buffers, SLVT share, idle power, IR drop, sign-off timing | see the plan | not measured yet (a lane tree trial is in runs) | next milestone |
 
 The runs are recorded in `runs/runs.rst`, each with its RTL commit.
 
 ## Use
 
-    make test        # what CI runs: case check, benches and mutants, lane flow to placement, equivalence,
-                     # early sign-off of both levels, floorplan checks
+    make test        # what CI runs: case check, benches and mutants, four-state reset check, lane flow to
+                     # placement, equivalence, early sign-off of both levels, floorplan checks, scan shift
     make place-lane  # synthesis, floorplan, scan and placement of the lane (place-top for the top)
     make signoff     # whole sign-off of both levels (outside CI)
     make cases       # regenerate tests/cases from the reference model

@@ -30,6 +30,22 @@ module reset_sync (
   );
 
   // In test mode the tester drives the reset directly, since these flops are not on a scan chain.
-  assign rst_n_out = test_mode ? rst_n_in : rst_n_synced;
+  // The bypass is built from kit cells, because synthesis writes a plain mux with a consensus
+  // term (rst_n_in AND rst_n_synced) that test_mode can't block, and the raw reset would then
+  // reach every register in functional mode.
+  wire test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (rst_n_synced),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -33,31 +33,51 @@ proc pins_by_net {pattern} {
   return $nets
 }
 
-# EARLY GROUPS
-# Their clock pins come off the net before the tree and go back on the tree net nearest their
-# arrival after it, so that the builder does not balance them with the registers.
-set early_nets {}
-foreach {pattern offset} $early_groups {
-  foreach pin [get_pins $pattern] {
-    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-    dict lappend early_nets $offset [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+# SKEW SCHEDULE
+# The committed schedule lists each group clocked early or late on purpose, by its offset from
+# the clock's mean sink arrival.
+set late_groups {}
+set early_groups {}
+set schedule [open $flow_dir/clock_schedule.tsv]
+foreach line [split [read $schedule] \n] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line \t] level clock pattern offset
+  if {$level eq $design && $clock eq $clock_name} {
+    if {$offset > 0} {
+      lappend late_groups $pattern [expr {$offset + 0}]
+    } else {
+      lappend early_groups $pattern [expr {$offset + 0}]
+    }
   }
 }
+close $schedule
 
 # ROOT CELLS
+# They go where the level's settings put them, and legal placement then moves them onto the
+# nearest free sites of the right row.
 foreach {cell location} $root_cells {
-  place_inst -name $cell -location $location -status FIRM
+  place_inst -name $cell -location $location -status PLACED
+}
+if {[llength $root_cells]} {
+  detailed_placement
 }
 
 # TREE
+foreach {pattern latency} $tree_pin_latencies {
+  set_clock_latency $latency [get_pins $pattern]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -apply_ndr $clock_ndr
+  -apply_ndr $clock_ndr {*}$clock_tree_options
 estimate_parasitics -placement
 
 # The pre-tree offsets of the SDC sit on pins as ideal latency, which would hide every branch
 # measured or built below.
 unset_clock_latency [all_registers -clock_pins]
+foreach {pattern latency} $tree_pin_latencies {
+  unset_clock_latency [get_pins $pattern]
+}
 set ::clock_tree_built 1
 set tree_mean [mean_clock_arrival $clock_name]
 puts [format "cts: %s tree mean %.1f ps" $clock_name $tree_mean]
@@ -121,30 +141,96 @@ foreach {pattern offset} $late_groups {
   }
 }
 
+# EARLY GROUPS
+# Each member is fed from higher up the tree, one buffer level at a time, until it arrives no
+# later than its schedule, and is then padded back toward it. A member behind a clock gate is
+# moved by the gate's clock pin.
+proc tree_driver {pin} {
+  set net [[[ord::get_db_block] findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc climb_one_level {hook} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $hook]
+  set net [$iterm getNet]
+  set buffer [tree_driver $hook]
+  if {$buffer eq "" || ![string match "BUF*" [[$buffer getMaster] getName]]} {
+    return 0
+  }
+  set parent ""
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      set parent [$pin getNet]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  estimate_parasitics -placement
+  return 1
+}
+
+foreach {pattern offset} $early_groups {
+  set target [expr {$schedule_mean + $offset}]
+  set member 0
+  foreach pin [get_pins $pattern] {
+    incr member
+    set pin [get_full_name $pin]
+    set hook $pin
+    set driver [tree_driver $pin]
+    while {$driver ne "" && [string match "BUF*" [[$driver getMaster] getName]]} {
+      set driver [tree_driver [$driver getName]/A]
+    }
+    if {$driver ne "" && [string match "ICG*" [[$driver getMaster] getName]]} {
+      set hook [$driver getName]/CLK
+    }
+    set levels 0
+    while {[pin_arrival $pin] > $target} {
+      set driver [tree_driver $hook]
+      puts [format "cts: early member %s at %.1f ps, fed by %s (%s)" $pin [pin_arrival $pin] \
+        [$driver getName] [[$driver getMaster] getName]]
+      if {![climb_one_level $hook]} {
+        break
+      }
+      incr levels
+    }
+    set anchor [[[[ord::get_db_block] findITerm $hook] getInst] getLocation]
+    set location [lmap coordinate $anchor {expr {double($coordinate) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
+    set stages 0
+    set stage_delay 0
+    set load $hook
+    while {[pin_arrival $pin] + $stage_delay / 2 < $target} {
+      if {$stages >= $delay_stages_max} {
+        error "cts: early member $pin still short of $target ps after $stages stages"
+      }
+      set before [pin_arrival $pin]
+      set buffer [buffer_before $load $late_buffer $location early_${member}_[incr stages]]
+      set load [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
+      set stage_delay [expr {[pin_arrival $pin] - $before}]
+    }
+    puts [format "cts: early member %s up %d levels, %d stages, %.1f ps against %.1f ps" $pin $levels $stages \
+      [pin_arrival $pin] $target]
+  }
+}
+
 # The delay stages are kept out of repair, which would take them for slow buffers.
 foreach buffer $delay_buffers {
   set_dont_touch $buffer
-}
-
-# EARLY GROUPS BACK ON THE TREE
-dict for {offset members} $early_nets {
-  set target [expr {$schedule_mean + $offset}]
-  set best ""
-  foreach net [get_nets -hierarchical clknet_*] {
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set gap [expr {abs([pin_arrival $driver] - $target)}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap [get_full_name $net]]
-    }
-  }
-  set net [[ord::get_db_block] findNet [lindex $best 1]]
-  foreach member $members {
-    [lindex $member 0] connect $net
-  }
-  puts [format "cts: %d early pins on %s, %.1f ps from their schedule" [llength $members] [lindex $best 1] [lindex $best 0]]
 }
 
 # CONSTRAINTS AFTER THE TREE

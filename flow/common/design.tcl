@@ -11,23 +11,33 @@ source $flow_dir/$design/setup.tcl
 source $flow_dir/common/checks.tcl
 
 # KIT
+# A stage that repairs hold sets corners to {SS FF} before it sources this file; the others, and
+# every view, load the one corner of CORNER.
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
-                 SIMPLE_@_#_nldm_211120.lib.gz SEQ_@_#_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $vt # $corner] $group]
-  }
-}
-
-# MACROS
 foreach view $macro_lefs {
   read_lef $view
 }
-foreach view $macro_libs {
-  read_liberty $view
+foreach lib_corner $corners {
+  set option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
+                   SIMPLE_@_#_nldm_211120.lib.gz SEQ_@_#_nldm_220123.lib} {
+      read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $vt # $lib_corner] $group]
+    }
+  }
+  # The SRAM has one typical view, and a lane view is written for each corner.
+  foreach view $macro_libs {
+    read_liberty {*}$option [string map [list _SS.lib _$lib_corner.lib] $view]
+  }
 }
 
 # Reads the netlist, or the database of an earlier stage, with the constraints and wire values.

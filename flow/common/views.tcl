@@ -12,8 +12,10 @@ set sink [open $sdc_file w]
 puts -nonewline $sink $text
 close $sink
 
-load_design place
-estimate_parasitics -placement
+# The routed lane with its extracted wires and built tree.
+set ::clock_tree_built 1
+load_design route
+read_spef $design_dir/route/$design.spef
 
 # VIEWS
 # One corner a session, so that each view keeps its own clock-to-output times. The

@@ -8,6 +8,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_max_skew 100
 set clock_ndr none
+set clock_tree_options {}
+set tree_pin_latencies {}
 set root_cells {}
 
 # ROOT DELAY
@@ -21,9 +23,9 @@ set root_delay_buffer BUFx4_ASAP7_75t_L
 set root_delay_target 570
 
 # SKEW SCHEDULE
-set late_groups {u_frontend/u_capture/capture_word*/CLK 305}
+# The groups and offsets come from the committed schedule; the late branches are grown from
+# these buffers.
 set late_buffer BUFx4_ASAP7_75t_L
-set early_groups {}
 
 # REPAIR
 set setup_margin 0

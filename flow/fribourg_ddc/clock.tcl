@@ -3,23 +3,31 @@ set_wire_rc -clock -layer M5
 
 # TREE
 set clock_name core_clk
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 80
 set clock_ndr none
+# The tree builder makes the SRAM clock pins' schedule as skew.
+set clock_tree_options {-latency_as_skew}
+set tree_pin_latencies {u_jitter_buffer/u_sram*/u_macro/clk -80}
 
 # ROOT CELLS
-# The core_clk mux stands under its pin at the north centre, and each SRAM column's gate on the
-# spine at the height of the SRAM clock pins, so that the gates add no wire ahead of the macros.
+# The core_clk mux stands under its pin at the north centre. Each SRAM's gate stands in the
+# row just west of the SRAM's clock pin, outside the macro halo, so that it drives a short
+# wire into the macro.
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set spine_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 / $scale}]
 set core_top [expr {[[$block getCoreArea] yMax] / $scale - 2.16}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / $scale}]
 set root_cells [list u_core_clk_mux/u_out [list $spine_x $core_top]]
 for {set column 0} {$column < 8} {incr column} {
   set pin [$block findITerm u_jitter_buffer/u_sram$column/u_macro/clk]
+  set pin_x [expr {[[$pin getBBox] xMin] / $scale}]
   set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2 / $scale}]
-  lappend root_cells u_jitter_buffer/u_sram_gate$column/u_icg [list $spine_x $pin_y]
+  set gate_x [expr {0.054 * floor(($pin_x - 2.16 - 2.0) / 0.054)}]
+  set gate_y [expr {$core_bottom + 0.27 * floor(($pin_y - $core_bottom) / 0.27)}]
+  lappend root_cells u_jitter_buffer/u_sram_gate$column/u_icg [list $gate_x $gate_y]
 }
 
 # ROOT DELAY
@@ -30,12 +38,9 @@ set root_delay_buffer BUFx4_ASAP7_75t_L
 set root_delay_target 350
 
 # SKEW SCHEDULE
-# The column gates are fed from the tree net nearest 80 ps ahead of the registers. The gate and
-# its wire to the SRAM lie behind that point, so the SRAM pins land later by their delay, which
-# the first tree of the top measures.
-set late_groups {}
+# The SRAM clock pins come from the committed schedule. Each is fed through its gate from higher
+# up the tree and padded with these buffers.
 set late_buffer BUFx4_ASAP7_75t_L
-set early_groups {u_jitter_buffer/u_sram_gate*/u_icg/CLK -80}
 
 # REPAIR
 set setup_margin 0

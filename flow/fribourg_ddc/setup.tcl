@@ -13,6 +13,17 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# GLOBAL ROUTE AND FILL
+set layer_adjustment 0.2
+set layer_adjustments {}
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# REPAIR AFTER GLOBAL ROUTE
+# Hold keeps 10 ps in hand, because flat timing reads a block's hold 4 to 6 ps worse than the
+# block alone.
+set route_setup_margin 5
+set route_hold_margin 10
+
 # SCAN
 set scan_chains 4
 set scan_unscanned {*sync*u_stage1}
@@ -25,4 +36,6 @@ set scan_groups {
 }
 
 # PLACEMENT
+set case_ports {scan_en test_mode}
+set port_buffer BUFx4_ASAP7_75t_R
 set placement_density 0.6

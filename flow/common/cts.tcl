@@ -211,17 +211,22 @@ foreach {pattern offset} $early_groups {
     }
     set anchor [[[[ord::get_db_block] findITerm $hook] getInst] getLocation]
     set location [lmap coordinate $anchor {expr {double($coordinate) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
+    # A stage stays only if it brings the member nearer to its schedule.
     set stages 0
-    set stage_delay 0
     set load $hook
-    while {[pin_arrival $pin] + $stage_delay / 2 < $target} {
+    while {[pin_arrival $pin] < $target} {
       if {$stages >= $delay_stages_max} {
         error "cts: early member $pin still short of $target ps after $stages stages"
       }
       set before [pin_arrival $pin]
       set buffer [buffer_before $load $late_buffer $location early_${member}_[incr stages]]
+      if {abs([pin_arrival $pin] - $target) > abs($before - $target)} {
+        remove_buffers $buffer
+        set ::delay_buffers [lrange $::delay_buffers 0 end-1]
+        incr stages -1
+        break
+      }
       set load [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
-      set stage_delay [expr {[pin_arrival $pin] - $before}]
     }
     puts [format "cts: early member %s up %d levels, %d stages, %.1f ps against %.1f ps" $pin $levels $stages \
       [pin_arrival $pin] $target]

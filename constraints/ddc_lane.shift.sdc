@@ -34,12 +34,13 @@ set_output_delay {*}$scan_edge -max 5000 [get_ports scan_out*]
 set_output_delay {*}$scan_edge -min 0 [get_ports scan_out*]
 
 # SCAN_CLK: FUNCTIONAL PORTS
-# The tester holds or strobes the functional ports on scan_clk while shifting, with the same
-# budget as the chain ports.
+# The tester strobes the functional outputs on scan_clk while shifting, with the same budget as
+# the chain ports. No functional input is sampled in this mode (every flop takes SI, see below),
+# so the inputs count as asynchronous, bounded at half of the period with no hold check.
 set functional_inputs [get_ports {lane_data* word_ack ring_in*}]
 set functional_outputs [get_ports {word_data* word_req ring_out*}]
-set_input_delay {*}$scan_edge -max 5000 $functional_inputs
-set_input_delay {*}$scan_edge -min 0 $functional_inputs
+set_max_delay -ignore_clock_latency 5000 -from $functional_inputs
+set_false_path -hold -from $functional_inputs
 set_output_delay {*}$scan_edge -max 5000 $functional_outputs
 set_output_delay {*}$scan_edge -min 0 $functional_outputs
 
@@ -48,3 +49,13 @@ set_output_delay {*}$scan_edge -min 0 $functional_outputs
 # They are asynchronous to the tester's strobe, bounded at half of the period, with no hold check.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {lane_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {lane_rst_n ring_rst_n}]
+
+# SCAN FLOP DATA PINS
+# With scan_en held at 1 every scan flop takes SI, so its D pin is not sampled in this mode and
+# its hold check is false. The scan shift test shows it: the functional inputs change on every
+# cycle, and every D cone with them, while each chain delivers its pattern bit for bit.
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+
+# The first stage of each synchronizer is no scan flop and feeds only the second stage, whose D
+# is not sampled in this mode, so its own hold check is false as well.
+set_false_path -hold -to [get_pins -hierarchical *sync/u_stage1/D]

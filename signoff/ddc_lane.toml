@@ -20,6 +20,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout scripts"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset_sync.u_stage1", "u_lane_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "the lane reset from the top is asserted at once and released through two lane_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_stage1", "u_ring_reset_sync.u_stage2", "u_registers.u_shadow_reset_sync.u_stage1", "u_registers.u_shadow_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "the ring reset is released through two ring_clk stages for the ring node and through two lane_clk stages for the shadow settings"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["word_ack"]
+to = ["u_port.u_ack_sync.u_stage1"]
+reason = "the top's acknowledge of the word handshake comes on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.apply_request"]
+to = ["u_registers.u_apply_sync.u_stage1"]
+reason = "apply request of the ring registers into the lane domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.apply_ack", "u_registers.loaded", "u_registers.reload_request", "u_registers.drop_sticky"]
+to = ["u_registers.u_ack_sync.u_stage1", "u_registers.u_loaded_sync.u_stage1", "u_registers.u_reload_sync.u_stage1", "u_registers.u_drop_sync.u_stage1"]
+reason = "apply acknowledge and lane status back into the ring domain, each a level held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ctrl_setting", "u_registers.dc_shift_setting", "u_registers.tl_gain_setting", "u_registers.tl_step_setting", "u_registers.frequency_half[*].stored", "u_registers.carrier_en_setting", "u_registers.coefficient_word[*].stored"]
+reason = "the ring-side settings hold still while an apply is open, and the shadows load them through clock gates enabled from the synchronized apply request"
+
 # LANE PORT BUDGETS
 # The lane's limits lock no port budgets. These follow from the top's, with the
 # SerDes window widened by 15 ps on each side for the top's own wiring.
@@ -38,7 +76,7 @@ against = "pin"
 
 [[timing.port]]
 name = "ring_in*"
-modes = ["func", "shift"]
+modes = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
@@ -56,18 +94,8 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
-# While shifting, the tester holds or strobes the functional ports on scan_clk with the
-# budget of the chain ports.
-[[timing.port]]
-name = "lane_data*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "word_ack"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-
+# While shifting, the tester strobes the functional outputs on scan_clk with the budget of
+# the chain ports. The functional inputs are asynchronous in that mode.
 [[timing.port]]
 name = "word_data*"
 modes = ["shift"]

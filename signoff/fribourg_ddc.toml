@@ -29,23 +29,12 @@ lef = "$build/ddc_lane/views/ddc_lane.lef"
 gds = "$build/ddc_lane/final/final.gds"
 lib = { slow = "$build/ddc_lane/views/ddc_lane_SS.lib", typical = "$build/ddc_lane/views/ddc_lane_TT.lib", fast = "$build/ddc_lane/views/ddc_lane_FF.lib" }
 
-# While shifting, the tester holds or strobes the functional ports on scan_clk with the
-# budget of the chain ports.
-[[timing.port]]
-name = "lane_data_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-
+# While shifting, the tester strobes the functional outputs on scan_clk with the budget of the
+# chain ports. The functional inputs are asynchronous in that mode.
 [[timing.port]]
 name = "bb_*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "ring_in*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "ring_out*"

@@ -66,6 +66,7 @@
       "+test=phase_steps",
       "+test=drift",
       "+test=fullscale",
+      "+test=saturation",
       "+test=lane_reset",
       "+test=ring_reset",
       "+test=ring_access",

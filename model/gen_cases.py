@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lane_model import Lane, EPOCH_WORDS  # noqa: E402
 from stimulus import (SymbolStream, Sum, Tones, bandpass_modulator, full_scale_bits,  # noqa: E402
-                      pack_words)
+                      pack_words, reversing_full_scale_bits)
 
 OUTPUT_RATE = 122.88e6
 CARRIER_OFFSETS = (-30e6, -10e6, 12e6, 28e6)
@@ -125,6 +125,38 @@ def carrier_phase_jumps(lane, carrier, first_word):
     return largest
 
 
+def saturation_settings(taps):
+    """Carrier 0 at zero frequency with a gain of 12, carrier 3 with 3, the others unity, DC_SHIFT 3."""
+    writes = [(0x01, 3)]
+    filters = ([0x7FFF] * taps, channel_filter(taps), channel_filter(taps), [0x2000] * taps)
+    for carrier, coefficients in enumerate(filters):
+        word = frequency_word(CARRIER_OFFSETS[carrier]) if carrier else 0
+        writes.append((0x10 + 2 * carrier, word & 0xFFFF))
+        writes.append((0x11 + 2 * carrier, word >> 16))
+        for tap, value in enumerate(coefficients):
+            writes.append((0x40 + 32 * carrier + tap, value & 0xFFFF))
+    writes.append((0x05, 15))
+    return writes
+
+
+def saturation_limits(lane):
+    """The limits of the DC loop output, the loop filter and the carrier outputs that the case never reaches."""
+    missing = []
+    values = [item["z"][rail] for item in lane.outputs for rail in range(2)]
+    if 32767 not in values or -32768 not in values:
+        missing.append("both limits of the DC loop output")
+    steps = [item["v"] for item in lane.outputs]
+    if (1 << 18) - 1 not in steps or -(1 << 18) not in steps:
+        missing.append("both limits of the loop filter")
+    fields = set()
+    for item in lane.sent:
+        for field in range(8):
+            fields.add((item["value"] >> (16 * field)) & 0xFFFF)
+    if 0x7FFF not in fields or 0x8000 not in fields:
+        missing.append("both limits of a carrier output")
+    return missing
+
+
 def lane_cases(root, taps):
     cases = {}
 
@@ -167,6 +199,17 @@ def lane_cases(root, taps):
                                          "full-scale input on both rails, slowest DC loop")
 
     edges = 9600
+    words = pack_words(reversing_full_scale_bits(edges * 16 + 64, 3200))
+    loads = {(0, 64): saturation_settings(taps), (0, 128): [(0x02, 0), (0x00, 2)]}
+    lane = write_case(root, "lane_saturation", words, loads, edges, taps,
+                      "full-scale input reversing every 20 outputs, fast DC loop, filter gains of 1 to 12, "
+                      "timing loop at its largest gains from word 128")
+    limits = saturation_limits(lane)
+    if limits:
+        raise SystemExit("lane_saturation: never reaches " + ", ".join(limits))
+    cases["lane_saturation"] = lane
+
+    edges = 9600
     words = pack_words(bandpass_modulator(workload_signal(5), edges * 16 + 64))
     short_filter = (0x2000, 0x1800, 0x0C00, 0x0400)
     writes = []
@@ -186,7 +229,11 @@ def lane_cases(root, taps):
 
 
 def top_lane_settings():
-    return [(0x05, 9), (0x40, 0x4000), (0x40 + 96 + 1, 0x2000)]
+    writes = [(0x05, 9), (0x40, 0x4000), (0x40 + 96 + 1, 0x2000)]
+    for carrier in (0, 3):
+        word = frequency_word(CARRIER_OFFSETS[carrier])
+        writes += [(0x10 + 2 * carrier, word & 0xFFFF), (0x11 + 2 * carrier, word >> 16)]
+    return writes
 
 
 def write_top_case(root, name, taps, edges, seed, loads, description):
@@ -226,7 +273,7 @@ def write_top_case(root, name, taps, edges, seed, loads, description):
 
 def top_cases(root, taps):
     write_top_case(root, "top_workload", taps, 20000, 10, {(0, 64): top_lane_settings()},
-                   "eight lanes, carriers 0 and 3 with one tap each")
+                   "eight lanes, carriers 0 and 3 at their offsets with one tap each")
     idle_loads = {(0, 64): top_lane_settings(), (0, 128): [(0x05, 0), (0x00, 1)], (0, 448): [(0x05, 9), (0x00, 0)]}
     write_top_case(root, "top_idle", taps, 24000, 20, idle_loads,
                    "eight lanes go idle at word 128 and wake at word 448")

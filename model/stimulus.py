@@ -90,3 +90,8 @@ class Sum:
 def full_scale_bits(count):
     """Bits that put the I rail at its peak at every phase of the shifter (1, x, 0, x repeated)."""
     return [1 if j % 4 == 0 else (0 if j % 4 == 2 else (j >> 1) & 1) for j in range(count)]
+
+
+def reversing_full_scale_bits(count, block):
+    """Full-scale bits whose polarity reverses every block bits, so both rails step from one peak to the other."""
+    return [bit ^ ((j // block) & 1) for j, bit in enumerate(full_scale_bits(count))]

@@ -1368,6 +1368,7 @@ module ddc_lane_tb;
   // phase_steps         tone near the centre with forced NCO steps both ways, exact words (R1, S2)
   // drift               symbol timing drifting by several words with the loop closed, exact words (R2, S1)
   // fullscale           full-scale input, CIC output bits (R9)
+  // saturation          full-scale reversals, every limit of the DC loop, mixers, filters and loop filter
   // lane_reset          lane reset alone with a handshake open, then a new case from edge 0
   // ring_reset          ring reset alone, defaults read back, zero words, settings applied again (R5)
   // ring_access         register map, BADADDR, BUSY with an apply open in reset or with a stopped clock,
@@ -1388,6 +1389,7 @@ module ddc_lane_tb;
       "phase_steps":        steps::run_case("lane_phase_steps");
       "drift":              steps::run_case("lane_drift");
       "fullscale":          steps::run_case("lane_fullscale");
+      "saturation":         steps::run_case("lane_saturation");
       "lane_reset":         run_lane_reset();
       "ring_reset":         run_ring_reset();
       "ring_access":        run_ring_access();

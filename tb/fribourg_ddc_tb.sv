@@ -1426,15 +1426,21 @@ module fribourg_ddc_tb;
     int value;
     steps::start("top_workload", 4, no_delays, 5);
 
-    // bb_valid does not wait for bb_ready: with ready held low from a cycle without a word, the next word is offered
+    // bb_valid does not wait for bb_ready: with ready held low from a cycle without a word, the next word is offered.
+    // The port is read 1 ps after each edge, so that a word taken on the edge itself is not mistaken for one
+    // offered with ready low.
     @(posedge core_clk);
-    while (bb_valid !== 1'b0)
+    #1ps;
+    while (bb_valid !== 1'b0) begin
       @(posedge core_clk);
+      #1ps;
+    end
     ready_hold_low = 1'b1;
     begin
       bit offered = 1'b0;
       repeat (12) begin
         @(posedge core_clk);
+        #1ps;
         if (bb_valid === 1'b1)
           offered = 1'b1;
       end

@@ -1,0 +1,152 @@
+============================
+Flat timing, development run
+============================
+
+Run ``flat-dev-1``: ``make flat-timing`` and ``make flat-timing-bad`` on the
+data that existed before routing, three threads a session. The lane is the
+clock-tree trial (run ``lane-cts-trial``) and the top the placement of run
+``top-place-trial``, both read as netlists, with every lane copy running the
+lane's netlist. Parasitics were estimated from each level's placed DEF and
+read as each level's SPEF would be, the lane's at every copy. The top has no
+clock tree yet, so ``core_clk``, ``ring_clk`` and ``scan_clk`` were kept ideal
+and only ``lane_clk_0`` to ``lane_clk_7`` were propagated, through the lane's
+tree. Such a run fails by design, so the verdicts below say nothing of
+sign-off::
+
+    make flat-timing BUILD=build/flat/devmake FLAT_PARASITICS=estimated \
+      FLAT_IDEAL_CLOCKS="core_clk ring_clk scan_clk" \
+      FLAT_LANE_NETLIST=build/cts_try/ddc_lane/cts/ddc_lane.v FLAT_LANE_DEF=build/cts_try/ddc_lane/cts/ddc_lane.def \
+      FLAT_TOP_NETLIST=build/flow_dev/fribourg_ddc/place/fribourg_ddc.v \
+      FLAT_TOP_DEF=build/flow_dev/fribourg_ddc/place/fribourg_ddc.def LANE_VIEWS=build/flow_dev/ddc_lane/views
+
+.. list-table:: Flat runs (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Untimed endpoints
+     - Time
+   * - func, SS
+     - +19.81
+     - 0
+     - -517.92
+     - -3,980.90
+     - 0
+     - 32 s
+   * - func, FF
+     - +127.28
+     - 0
+     - -331.27
+     - -8,862.98
+     - 0
+     - 28 s
+   * - shift, SS
+     - +2,594.40
+     - 0
+     - +16.65
+     - 0
+     - 0
+     - 36 s
+   * - shift, FF
+     - +3,707.37
+     - 0
+     - -1.25
+     - -1.25
+     - 0
+     - 40 s
+
+All 322,964 drivers with loads were annotated. Each level alone left no
+endpoint untimed, but for the top in shift mode, where the lane's func-only
+view leaves 252 of its pins untimed. The four level sessions took about 5 s
+each and the whole target 2 min 29 s.
+
+Acknowledge bound
+-----------------
+
+The top's SDC bounds the acknowledge at ``-to [get_pins u_laneN/word_ack]``.
+Flat, that pin ends no path::
+
+    [WARNING STA-3440] constraints/fribourg_ddc.func.sdc line 83, set_max_delay: no path can end at 'u_lane0/word_ack'.
+
+so the crossing into each lane's ``u_ack_sync`` is timed as a plain
+``core_clk`` to ``lane_clk_N`` path, and fails hold by 436 to 518 ps at SS and
+282 to 331 ps at FF. These are all of the func-mode hold misses at SS but two
+per lane. With the whole crossing bounded through the pin instead
+(``-through [get_pins u_laneN/word_ack]``, 813.8 ps, no hold check, added as a
+trial SDC) its setup slack is +507.92 ps and nothing else changes. The top's
+SDC is not changed here, because the same line serves the top's own run,
+where the pin is an endpoint.
+
+Other findings
+--------------
+
+- The SerDes capture holds by +3.08 ps at SS (``lane_data_0[15]`` into
+  ``capture_word[15]``) and sets up with +127.28 ps at FF. The capture group
+  arrives at 923.0 ps mean (911.1 to 934.7) from the top pin, 18.5 ps later
+  than its schedule of 904.5 ps, and 8 of its 16 pins lie outside 20 ps.
+- ``lane_clk`` reaches the other 8,335 sinks of each lane at 586.4 to 618.7
+  ps from the top pin at SS (mean 599.5), inside 595 +- 50. At FF the mean is
+  359.6 ps and the capture group 556.1 ps.
+- At FF each lane misses hold at 115 scan data pins (SI) by up to 27.14 ps,
+  such as ``u_sinc3/half_i[5]`` into ``u_capture/history1[0]``, and at 6
+  ``u_port/word_data`` D pins by up to 1.61 ps. The trial tree repaired hold
+  at SS only.
+- At FF, in both modes, ``u_sram3/u_macro/we_in`` misses hold by 1.25 ps. Its
+  clock is ideal here, without the SRAM group's early schedule.
+- In shift mode the worst hold at SS is +16.65 ps, from ``scan_in[0]`` into
+  lane 0.
+
+OpenSTA
+-------
+
+The func SS case was run once more in OpenSTA (``FLAT_TIMER="sta -no_init
+-exit"``) on the same inputs. It took 638 s against 32 s, most of it in the
+port budgets' measurement and the slack totals. Its figures differ from the
+router's by a few ps, which matters where a slack is near zero:
+
+.. list-table:: func, SS (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Router
+     - OpenSTA
+   * - Setup WNS
+     - +19.81
+     - +19.86
+   * - SerDes capture hold
+     - +3.08
+     - -6.51 (16 endpoints)
+   * - ``lane_clk`` mean arrival from the top pin
+     - 599.5
+     - 604.3
+   * - Capture group mean arrival
+     - 923.0
+     - 927.8
+   * - Acknowledge hold
+     - -517.92
+     - -527.45
+
+Sign-off times each level in OpenSTA, so a flat result within about 10 ps of
+zero in the router should be confirmed there.
+
+Bad inputs
+----------
+
+::
+
+    flat_timing rejects case tight_clock:
+        lane_clk_3 setup: WNS -655.69 ps, TNS -2400155.83 ps, 15971 endpoints
+    flat_timing rejects case missing_spef:
+        missing input build/flat/devmake/flat/bad/missing/SS.spef
+    flat_timing rejects case wrong_spef:
+        18630 of 322964 drivers with loads have no parasitics (5.768%, bound 0.1%)
+
+Not checked
+-----------
+
+Routed netlists and extracted SPEFs, the top's clock trees, the TT corner,
+pulse widths, slew and capacitance were not part of this run. OpenSTA ran only
+the func SS case, and the level sessions ran in the router alone.

@@ -42,7 +42,7 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version; $(EQCHECK) --version; $(POPPY) --
 # the sums of its inputs or its settings change, so file dates never trigger a rerun.
 .PHONY: FORCE
 FORCE:
-.PRECIOUS: $(foreach stage,synth equiv floorplan scan place cts views equiv_place,$(BUILD)/%/$(stage)/inputs.md5)
+.PRECIOUS: $(foreach stage,synth equiv floorplan scan place cts route views equiv_place,$(BUILD)/%/$(stage)/inputs.md5)
 
 # $(call content_stamp,files,settings)
 define content_stamp
@@ -134,6 +134,10 @@ LAYOUT_VERSION := $(shell $(LAYPNR) --version)
 layout_command = DESIGN=$(1) BUILD=$(BUILD) THREADS=$(THREADS) $($(1)_LAYOUT_ENV) $(3) \
   $(LAYPNR) -exit flow/common/$(2).tcl
 
+# $(call layout_script,script) runs an OpenROAD Tcl script in the router, which reads its own
+# databases as well as DEF.
+layout_script = $(LAYPNR) -exit $(1)
+
 # $(call layout_stage,level,stage[,settings])
 define layout_stage
 	@echo "$(2) of $(1) in $(@D)"
@@ -145,13 +149,13 @@ define layout_stage
 	@mv $@.part $@
 endef
 
-.PRECIOUS: $(foreach stage,floorplan scan place cts views,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/equiv_place/pass
+.PRECIOUS: $(foreach stage,floorplan scan place cts route views,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/equiv_place/pass
 
 # A level's clock and ECO settings count only for the stage that reads them.
 STAGE_SETTINGS := clock eco
 
 # $(call layout_inputs,level,stage[,settings of the level])
-layout_inputs = $($(1)_SDC) $(wildcard $(SDC_DIR)/*.tcl) $(LAYOUT_KIT) $($(1)_LAYOUT_INPUTS) \
+layout_inputs = $($(1)_SDC) $(wildcard $(SDC_DIR)/*.tcl) $(LAYOUT_KIT) $($(1)_LAYOUT_INPUTS) flow/clock_schedule.tsv \
   $(filter-out $(foreach name,$(STAGE_SETTINGS),%/$(name).tcl),$($(1)_FLOW)) \
   $(foreach name,$(3),flow/$(1)/$(name).tcl) \
   $(foreach script,design checks chains pins $(2),flow/common/$(script).tcl)
@@ -180,12 +184,18 @@ $(BUILD)/%/cts/inputs.md5: $(BUILD)/%/place/place.log FORCE
 $(BUILD)/%/cts/cts.log: $(BUILD)/%/cts/inputs.md5
 	$(call layout_stage,$*,cts)
 
-# Views of a placed partition for the level above: Liberty at each corner, each in a session
+$(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.log FORCE
+	$(call content_stamp,$(BUILD)/$*/cts/$*.odb $(call layout_inputs,$*,route),$(call layout_command,$*,route) $(LAYOUT_VERSION))
+
+$(BUILD)/%/route/route.log: $(BUILD)/%/route/inputs.md5
+	$(call layout_stage,$*,route)
+
+# Views of a routed partition for the level above: Liberty at each corner, each in a session
 # of its own, and the abstract with the slow one.
 VIEW_CORNERS := SS TT FF
 
-$(BUILD)/%/views/inputs.md5: $(BUILD)/%/place/place.log FORCE
-	$(call content_stamp,$(BUILD)/$*/place/$*.odb $(call layout_inputs,$*,views) $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) $(LAYOUT_VERSION))
+$(BUILD)/%/views/inputs.md5: $(BUILD)/%/route/route.log FORCE
+	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,views) $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) $(LAYOUT_VERSION))
 
 $(BUILD)/%/views/views.log: $(BUILD)/%/views/inputs.md5
 	@echo "views of $* in $(@D)"
@@ -217,3 +227,8 @@ four_state_sim = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3
 # $(call verilator_build,file list,bench top,folder); run the result as FOLDER/VTOP
 verilator_build = $(VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) \
   --timescale 1ns/1ps -f $(1) --top-module $(2) --Mdir $(3)
+
+# FLAT TIMING
+# $(call timing_script,script) runs an OpenROAD timing script in the router, which times the whole
+# hierarchy in about half a minute a run, where OpenSTA took twenty times as long.
+timing_script = $(LAYPNR) -exit $(1)

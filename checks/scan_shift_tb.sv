@@ -4,24 +4,84 @@ module scan_shift_tb;
   timeprecision 1ps;
 
   // PINS
-  logic         scan_clk = 1'b0;
-  logic [3:0]   scan_in = 4'b0000;
-  wire  [3:0]   scan_out;
-  wire  [127:0] word_data;
-  wire          word_req;
-  wire  [8:0]   ring_out;
+  logic       scan_clk = 1'b0;
+  logic [3:0] scan_in = 4'b0000;
+  wire  [3:0] scan_out;
 
-  // Functional clocks and resets are held, and test_mode puts scan_clk on both trees.
+  // Functional clocks and resets are held, and test_mode puts scan_clk on every tree. The
+  // functional data inputs take new random values on every cycle, so that every D cone changes
+  // while the chains must still deliver their patterns: no D pin may be sampled in shift mode.
+  logic [15:0] lane_data [8];
+  logic        word_ack = 1'b0;
+  logic        bb_ready = 1'b0;
+  logic        bb_frame = 1'b0;
+  logic [8:0]  ring_in = 9'h000;
+
+  initial foreach (lane_data[index]) lane_data[index] = 16'h0000;
+
+`ifdef SCAN_SHIFT_TOP
+  wire [127:0] bb_data;
+  wire [2:0]   bb_lane;
+  wire         bb_valid;
+  wire [8:0]   ring_out;
+
+  fribourg_ddc dut (
+    .lane_clk_0   (1'b0),
+    .lane_clk_1   (1'b0),
+    .lane_clk_2   (1'b0),
+    .lane_clk_3   (1'b0),
+    .lane_clk_4   (1'b0),
+    .lane_clk_5   (1'b0),
+    .lane_clk_6   (1'b0),
+    .lane_clk_7   (1'b0),
+    .lane_rst_n_0 (1'b1),
+    .lane_rst_n_1 (1'b1),
+    .lane_rst_n_2 (1'b1),
+    .lane_rst_n_3 (1'b1),
+    .lane_rst_n_4 (1'b1),
+    .lane_rst_n_5 (1'b1),
+    .lane_rst_n_6 (1'b1),
+    .lane_rst_n_7 (1'b1),
+    .lane_data_0  (lane_data[0]),
+    .lane_data_1  (lane_data[1]),
+    .lane_data_2  (lane_data[2]),
+    .lane_data_3  (lane_data[3]),
+    .lane_data_4  (lane_data[4]),
+    .lane_data_5  (lane_data[5]),
+    .lane_data_6  (lane_data[6]),
+    .lane_data_7  (lane_data[7]),
+    .core_clk     (1'b0),
+    .core_rst_n   (1'b1),
+    .bb_data      (bb_data),
+    .bb_lane      (bb_lane),
+    .bb_valid     (bb_valid),
+    .bb_ready     (bb_ready),
+    .bb_frame     (bb_frame),
+    .ring_clk     (1'b0),
+    .ring_rst_n   (1'b1),
+    .ring_in      (ring_in),
+    .ring_out     (ring_out),
+    .scan_clk     (scan_clk),
+    .scan_en      (1'b1),
+    .test_mode    (1'b1),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+`else
+  wire [127:0] word_data;
+  wire         word_req;
+  wire [8:0]   ring_out;
+
   ddc_lane dut (
     .lane_clk   (1'b0),
     .lane_rst_n (1'b1),
-    .lane_data  (16'h0000),
+    .lane_data  (lane_data[0]),
     .word_data  (word_data),
     .word_req   (word_req),
-    .word_ack   (1'b0),
+    .word_ack   (word_ack),
     .ring_clk   (1'b0),
     .ring_rst_n (1'b1),
-    .ring_in    (9'h000),
+    .ring_in    (ring_in),
     .ring_out   (ring_out),
     .scan_clk   (scan_clk),
     .scan_en    (1'b1),
@@ -29,6 +89,7 @@ module scan_shift_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+`endif
 
   always #5 scan_clk = ~scan_clk;
 
@@ -72,6 +133,8 @@ module scan_shift_tb;
         end
       end
       scan_in = applied[n];
+      foreach (lane_data[index]) lane_data[index] = 16'($urandom());
+      {word_ack, bb_ready, bb_frame, ring_in} = 12'($urandom());
     end
 
     // VERDICT

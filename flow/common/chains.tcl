@@ -297,6 +297,11 @@ proc stitch_scan_chains {chains groups head toward anchor} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
     $port connect $previous
+    # At the top that net still carries lane 7's output to the top's segment, and under the
+    # port's name the netlist would write it as the port, driven twice.
+    if {[$tied getName] eq [$port getName]} {
+      $tied rename scan_head_$chain
+    }
     remove_unread $tied
     if {$anchor} {
       anchor_next_to $last $port

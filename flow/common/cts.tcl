@@ -233,6 +233,95 @@ foreach {pattern offset} $early_groups {
   }
 }
 
+# BALANCED NETS
+# A port net that reaches clock pins of several blocks but is no clock in this mode (scan_clk at
+# the top) gets a tree of equal depth to the blocks: its old buffers go, a buffer stands by the
+# port, a root buffer below the centre of the blocks' pins, and each group of pins is split in
+# two by position, with a buffer below the centre of each half, down to pairs. The buffers stand
+# in the band of rows along the south edge, because over a block they would be moved off it
+# by uneven distances. Its other loads hang on the root.
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach pin $pins {
+    set box [[[ord::get_db_block] findITerm $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+  }
+  list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+}
+
+proc split_group {pins name} {
+  if {[llength $pins] <= 2} {
+    return
+  }
+  set keyed [lsort -real -index 0 [lmap pin $pins {list [lindex [centre [list $pin]] 0] $pin}]]
+  set half [expr {[llength $keyed] / 2}]
+  set index 0
+  foreach part [list [lrange $keyed 0 $half-1] [lrange $keyed $half end]] {
+    set members [lmap item $part {lindex $item 1}]
+    lappend ::delay_buffers [insert_buffer -buffer_cell $::balanced_buffer -load_pins [get_pins $members] \
+      -location [list [lindex [centre $members] 0] $::balanced_row] -buffer_name ${name}_$index \
+      -net_name ${name}_${index}_net]
+    split_group $members ${name}_$index
+    incr index
+  }
+}
+
+foreach port $balanced_ports {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set old {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach each $frontier {
+      foreach iterm [$each getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+          lappend old [$inst getName]
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $old]} {
+    remove_buffers {*}$old
+  }
+  set net [[$block findBTerm $port] getNet]
+  set blocks {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend blocks $pin
+      } else {
+        lappend others $pin
+      }
+    }
+  }
+  set box [[$block findBTerm $port] getBBox]
+  set scale [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set port_location [list [expr {max([$box xMin], [$core xMin]) / double($scale)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($scale)}]]
+  lappend ::delay_buffers [insert_buffer -buffer_cell $balanced_buffer -load_pins [get_pins [concat $blocks $others]] \
+    -location $port_location -buffer_name ${port}_port -net_name ${port}_port_net]
+  set ::balanced_row [expr {[$core yMin] / double($scale) + 1.0}]
+  lappend ::delay_buffers [insert_buffer -buffer_cell $balanced_buffer -load_pins [get_pins [concat $blocks $others]] \
+    -location [list [lindex [centre $blocks] 0] $::balanced_row] -buffer_name ${port}_root -net_name ${port}_root_net]
+  split_group $blocks ${port}_tree
+  estimate_parasitics -placement
+  puts "cts: $port balanced to [llength $blocks] blocks, [llength $others] other loads on the root, [llength $old] old buffers removed"
+}
+
 # The delay stages are kept out of repair, which would take them for slow buffers.
 foreach buffer $delay_buffers {
   set_dont_touch $buffer

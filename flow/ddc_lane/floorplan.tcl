@@ -1,9 +1,10 @@
 # OUTLINE
-# Until the outline is frozen, the core is sized from the netlist, its flops counted in their
-# scan form, at the specification's 58% and the plan's shape of 110 um high by 70 um wide.
-# Widths are whole steps of 0.432 um and heights of 2.16 um, so that sites, rows and the M1 to
-# M6 tracks fall on one grid in every copy at the top.
-set outline {}
+# The outline is fixed from the routed lane of RTL d4cdc11 (6,280 um2 of cells and taps in
+# run signoff-lane-2) at the specification's 58%, in the plan's shape of 110 um high by 70 um
+# wide. Without it, the core is sized from the netlist, its flops counted in their scan form,
+# which left the routed lane at 61%. Widths are whole steps of 0.432 um and heights of 2.16 um,
+# so that sites, rows and the M1 to M6 tracks fall on one grid in every copy at the top.
+set outline {85.104 131.76}
 set utilization 0.58
 set aspect [expr {110.0 / 70.0}]
 set margin 1.08

@@ -42,6 +42,12 @@ set root_delay_target 350
 # up the tree and padded with these buffers.
 set late_buffer BUFx4_ASAP7_75t_L
 
+# BALANCED NETS
+# scan_clk is no clock in the functional constraints that the tree builder reads, so it gets a
+# tree of equal depth to every lane and to the top's clock muxes.
+set balanced_ports {scan_clk}
+set balanced_buffer BUFx12_ASAP7_75t_L
+
 # REPAIR
 set setup_margin 0
 set hold_margin 6

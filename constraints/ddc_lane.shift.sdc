@@ -56,6 +56,7 @@ set_false_path -hold -from [get_ports {lane_rst_n ring_rst_n}]
 # cycle, and every D cone with them, while each chain delivers its pattern bit for bit.
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
 
-# The first stage of each synchronizer is no scan flop and feeds only the second stage, whose D
-# is not sampled in this mode, so its own hold check is false as well.
-set_false_path -hold -to [get_pins -hierarchical *sync/u_stage1/D]
+# The first stage of each synchronizer is the one flop kept without a scan twin, and it feeds
+# only the second stage, whose D is not sampled in this mode, so its own hold check is false as
+# well.
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFHQN*"] -filter "name == D"]

@@ -19,6 +19,73 @@ sdc = ["constraints/fribourg_ddc.func.sdc"]
 name = "shift"
 sdc = ["constraints/fribourg_ddc.shift.sdc"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through two core_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_stage1", "u_ring_reset_sync.u_stage2", "u_top_registers.u_copy_reset_sync.u_stage1", "u_top_registers.u_copy_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "the ring reset is released through two ring_clk stages for the ring node and two core_clk stages for the core copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_rst_n_*"]
+to = ["u_receiver*.u_hold_sync.u_stage1"]
+reason = "each lane's reset is also the receiver's hold-off level, which passes two core_clk flops, assertion included"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.word_req"]
+to = ["u_receiver*.u_req_sync.u_stage1"]
+reason = "the lane's word request of the four-phase handshake, a level held until acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.word_data"]
+to = ["u_receiver*.word"]
+reason = "the lane holds its word register still from the request until the acknowledge, and the receiver loads it when the synchronized request is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_receiver*.word_ack"]
+to = ["u_lane*.word_ack"]
+reason = "the acknowledge enters the hardened lane, whose own synchronizer (u_port.u_ack_sync) passes the lane's sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n_*", "ring_rst_n"]
+to = ["u_lane*.lane_rst_n", "u_lane*.ring_rst_n"]
+reason = "the resets enter the hardened lanes, whose own reset synchronizers pass the lane's sign-off"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "u_lane*.scan_out"]
+to = ["u_lane*.scan_in"]
+reason = "the chains only move data in shift mode, where every flop is on scan_clk; in functional mode scan_en holds every scan flop on D"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_registers.apply_request"]
+to = ["u_top_registers.u_apply_sync.u_stage1"]
+reason = "apply request of the ring registers into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_registers.apply_ack", "u_read_scheduler.aligned", "u_top_registers.overflow_sticky", "u_top_registers.drift_sticky", "u_top_registers.underflow_sticky"]
+reason = "apply acknowledge and sticky status back into the ring domain, each a level held until the ring side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_registers.ctrl_setting", "u_top_registers.playout_setting", "u_top_registers.delay_setting", "u_top_registers.idle_setting"]
+reason = "the ring-side settings hold still while an apply is open, and the core copies and the sticky clear take them only in the cycle that the synchronized apply request opens"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -40,6 +107,11 @@ output_ns = [0.0, 5.0]
 name = "ring_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain of the top's own segment passes from the core_clk tree to the ring_clk tree"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -533,16 +533,18 @@ its own and each mode's SDC defines one clock per mux output. The modes are func
 The lane tree is balanced behind a designed root delay that brings its mean
 sink arrival to 595 ps from the top pin. At the top, ``lane_clk_L`` runs as a
 short buffered wire from its south pin to the lane. ``core_clk`` enters at the
-north centre, runs down a spine in the middle of the die and branches along
-the north band. The crossings are ``sync_2ff`` pairs, ``reset_sync`` cells and
+north centre, where its clock mux stands, and the tree builder spreads it over
+the band above the lanes with BUFx16f and BUFx24 cells. The crossings are ``sync_2ff`` pairs, ``reset_sync`` cells and
 the two four-phase handshakes (lane words to the top, configuration apply from
 the ring to the lane).
 
 Skew schedule
 -------------
 
-Two groups are clocked away from their tree on purpose. At SS every scheduled
-arrival must land within 20 ps of its schedule.
+Two groups are clocked away from their tree on purpose. The committed schedule
+(``flow/clock_schedule.tsv``) lists each group with its offset from the mean
+arrival of its clock's other sinks, and the clock-tree stage reads it. At SS
+every scheduled arrival must land within 20 ps of its schedule.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +590,12 @@ offset from the two formulas. If r falls below 0.48, the late branch gets a
 wire-dominated delay segment. The extracted t_setup, t_hold and d replace the
 first figures.
 
+The late branch is grown from LVT buffers in front of the capture registers'
+leaf nets until their mean reaches the schedule. Each SRAM clock pin is made
+early by the tree builder, which builds a pin's clock latency as skew. Its gate
+is then fed from one or two levels higher up the tree, and a padding buffer is
+kept only where it brings the pin nearer to its schedule.
+
 The SRAM group sits 80 ps early. The address and data launched from the
 buffer's registers at 350 ps meet SRAM pins clocked at 270 ps, which helps hold
 at FF, and read data leaves 80 ps earlier toward the pair register. The setup
@@ -601,8 +609,10 @@ In the lane, a root ``clock_gate`` stops the front end (first stage, CIC, DC
 loop, timing loop, NCO) and the carrier gates stop the carrier branches. Their
 enables come from ungated registers. The capture history, sequencer, idle bit,
 apply handshake, gate enables and the reset and handshake synchronizers stay on
-the ungated clock. At the top, each SRAM column has one ``clock_gate`` placed
-at the spine, so the SRAM pins are not made late by it. The read path gates
+the ungated clock. At the top, each SRAM has one ``clock_gate``. The SRAMs
+stand in a row, one over the east end of each lane, so each gate is placed in
+the row just west of its SRAM's clock pin, and the tree builder drives the pin
+through a buffer behind it (the pin is 25 fF). The read path gates
 close when every lane is idle and filled. The idle standard-cell power target
 is at most 15% of full load, with the fibers still locked, and it is measured
 from the testbench's idle and workload runs.
@@ -628,6 +638,21 @@ run sends ring packets with ``ring_clk`` stopped to show it.
 - A ``scan_lockup`` latch stands only inside a partition, where a chain passes
   from one clock tree to another (in the lane, from the lane_clk tree behind its
   root delay to the ring_clk tree).
+
+Shift timing
+------------
+
+With ``scan_en`` held at 1, every scan flop takes SI, so no D pin is sampled
+while shifting. The shift SDCs therefore cut the hold check to every scan
+flop's D pin, and to the D pin of each synchronizer's first stage, which feeds
+only the second stage. Without the cut, shift hold failed on two kinds of
+path that never carry shifted data: ``lane_data`` into the late capture
+registers (-297 ps at SS) and the ring settings into their lane_clk shadows
+(-60 ps, 934 endpoints), which are clocked from two trees there. The cut is
+shown by the scan shift test, which drives every functional input with new
+random values on each shift cycle while each chain delivers its pattern bit for
+bit. The functional inputs, whose paths then end only at cut D pins, are
+asynchronous in shift mode, bounded at 5 ns with no hold check.
 
 Floorplan
 =========
@@ -831,6 +856,12 @@ The generator writes these cases:
    * - ``lane_fullscale``
      - 4,800
      - full-scale input on both rails, carrier 1, DC_SHIFT 15
+   * - ``lane_saturation``
+     - 9,600
+     - full-scale input reversing every 20 outputs, DC_SHIFT 3, filter gains
+       of 12 (carrier 0 at zero frequency), 1, 1 and 3, timing loop with
+       KP_SHIFT = KI_SHIFT = 0 from word 128, so that the DC loop output, the
+       mixers, the channel filters and the loop filter reach their limits
    * - ``lane_ring_reset``
      - 9,600
      - four carriers at zero frequency with four taps, timing loop off
@@ -839,7 +870,7 @@ The generator writes these cases:
      - carriers 0 and 2, loop closed, run from edge 0 after a lane reset
    * - ``top_workload``
      - 20,000
-     - eight lanes, carriers 0 and 3 with one tap each
+     - eight lanes, carriers 0 and 3 at -30 and +28 MHz with one tap each
    * - ``top_idle``
      - 24,000
      - as top_workload, with every lane's IDLE loaded at word 128 and cleared

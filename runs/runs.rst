@@ -3,9 +3,11 @@ Runs
 ====
 
 One line per run that decided something. Timing is at SS with 5% OCV and 3%
-uncertainty, before any clock tree (ideal clocks at the planned latencies).
-Overflow and DRC count wait for global and detailed routing, which no run has
-reached yet.
+uncertainty. Up to ``lane-cts-trial`` it is before any clock tree (ideal clocks
+at the planned latencies). Routed runs give the router's extraction; sign-off
+runs give sign-off's worst corner (its report names it). The layout runs of
+this pass used the flow of the commit named, at eight threads; a run at four
+threads gave the same routed DEF byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +103,134 @@ reached yet.
      - n/a
      - n/a
      - top 11 of 11 runs; top mutants 26 of 30 caught, control draw passes
+   * - ``coverage-1``
+     - d4cdc11
+     - RTL coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lines and branches: lane 100% and 97.9%, top 75.7% and 58.7% (fail)
+   * - ``coverage-2``
+     - d4cdc11, new cases and lane run
+     - RTL coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lines and branches: lane 100% and 99.8%, top 97.7% and 95.9%
+   * - ``lane-route-1``
+     - b4061bb, route stage trial
+     - routed
+     - +25.69
+     - 0
+     - +8.70
+     - 0
+     - 0
+     - 61% (first routing stage, before the port buffers)
+   * - ``signoff-lane-1``
+     - b4061bb, route stage trial
+     - sign-off
+     - n/a
+     - n/a
+     - -297 (shift)
+     - 0
+     - 0
+     - FAIL: crossings, electrical, slack, constrained, record (lane_layout.rst)
+   * - ``lane-route-2``
+     - d4cdc11, flow 5b0f1bb
+     - routed
+     - +18.75
+     - 0
+     - +9.73
+     - 0
+     - 0
+     - 36,838 placed cells, 61.0%
+   * - ``signoff-lane-2``
+     - d4cdc11, config a39187f
+     - sign-off
+     - +19.7 (FF)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks
+   * - ``top-cts-1`` to ``top-cts-6``
+     - d4cdc11
+     - clock tree
+     - +77.8 to +98.7
+     - 0
+     - -192 to +21.7
+     - n/a
+     - n/a
+     - SRAM gate placement and schedule trials (top_clock_tree.rst)
+   * - ``top-route-1``
+     - d4cdc11, flow 1898fcf
+     - routed
+     - +40.43
+     - 0
+     - +10.73
+     - 0
+     - 0
+     - first routed top; sign-off started and stopped (structure: lockups unlisted, scan_out driven twice)
+   * - ``lane-route-3``
+     - d4cdc11, flow 2610bd4
+     - routed
+     - +20.66
+     - 0
+     - +9.92
+     - 0
+     - 0
+     - 85.104 x 131.76 um, 58.3%, lane_clk 558.6 ps from the lane pin
+   * - ``signoff-lane-3``
+     - d4cdc11, flow 2610bd4
+     - sign-off
+     - +24.1 (FF)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks; 21.38 mW, IR drop 0.36%
+   * - ``lane-sdc-1``
+     - d4cdc11, config d1d7513
+     - sign-off, part
+     - +24.1 (FF)
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - n/a
+     - slack, exceptions, constrained, sdc pass with the shift SDC of d1d7513
+   * - ``top-route-3``
+     - d4cdc11, flow 2610bd4
+     - routed
+     - +41.30
+     - 0
+     - +10.71
+     - 0
+     - 0
+     - 52.2%, channels 11.66 um, core_clk mean 420.3 ps
+   * - ``layout-checks-1``
+     - on lane-route-3, top-route-3
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold buffers 0.66% and 1.09%, SLVT 3.4% and 1.5%; core_clk insertion fails
+   * - ``scan-1``
+     - d4cdc11
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan shift of lane, top and whole hierarchy: pass, chains of 19,611 to 19,628 flops
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
-``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``.
+``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
+``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
+``flat_timing.rst``.

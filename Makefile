@@ -406,10 +406,10 @@ flat-timing-bad: $(FLAT_ESTIMATES)
 # which is faster but overstates the full load). The top is taken whole, with the lane's netlist
 # in each lane. SRAMs stay out of the ratio and are printed as an estimate. It runs outside CI,
 # in about an hour for both levels. A routed level is checked with, e.g.,
-#   make check-power POWER_NETLIST_ddc_lane=build/signoff/ddc_lane/layout/final.v \
+#   make check-power-lane POWER_NETLIST_ddc_lane=build/signoff/ddc_lane/layout/final.v \
 #     POWER_SPEF_ddc_lane="- build/signoff/ddc_lane/parasitics/SS.spef"
 # and at the top with one more pair for each lane instance (u_lane0 FILE ...).
-.PHONY: check-power check-power-bad
+.PHONY: check-power check-power-lane check-power-top check-power-bad
 STA                        ?= sta
 POWER_CORNER               ?= SS
 POWER_ACTIVITY             ?= netlist
@@ -434,11 +434,22 @@ power_ratio = $(PYTHON) checks/power_ratio.py $(1) --config signoff/$(1).toml --
 power_verdict = grep -E '^power_ratio: |^  ' $(2); \
   grep -qE '^power_ratio: $(1) (PASS|FAIL) ' $(2) || { tail -n 20 $(2); failed=1; }
 
-check-power: $(POWER_NETLIST_ddc_lane) $(POWER_NETLIST_fribourg_ddc) $(CELL_MODELS)
+# Both levels run, and one failure does not hide the other.
+check-power:
+	@failed=0; for step in check-power-lane check-power-top; do \
+	  $(MAKE) --no-print-directory $$step || failed=1; \
+	done; exit $$failed
+
+check-power-lane: $(POWER_NETLIST_ddc_lane) $(CELL_MODELS)
 	@mkdir -p $(POWER_WORK)
 	@failed=0; \
 	$(call power_ratio,ddc_lane,$(POWER_WORK)/ddc_lane) > $(POWER_WORK)/ddc_lane.log 2>&1 || failed=1; \
 	$(call power_verdict,ddc_lane,$(POWER_WORK)/ddc_lane.log); \
+	exit $$failed
+
+check-power-top: $(POWER_NETLIST_ddc_lane) $(POWER_NETLIST_fribourg_ddc) $(CELL_MODELS)
+	@mkdir -p $(POWER_WORK)
+	@failed=0; \
 	$(call power_ratio,fribourg_ddc,$(POWER_WORK)/fribourg_ddc,--lane-netlist $(POWER_NETLIST_ddc_lane)) \
 	  > $(POWER_WORK)/fribourg_ddc.log 2>&1 || failed=1; \
 	$(call power_verdict,fribourg_ddc,$(POWER_WORK)/fribourg_ddc.log); \

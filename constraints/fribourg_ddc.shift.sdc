@@ -55,8 +55,12 @@ set_false_path -hold -from $resets
 # SCAN FLOP DATA PINS
 # With scan_en held at 1 every scan flop takes SI, so its D pin is not sampled in this mode and
 # its hold check is false. The scan shift test shows it: the functional inputs change on every
-# cycle, and every D cone with them, while each chain delivers its pattern bit for bit.
-set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+# cycle, and every D cone with them, while each chain delivers its pattern bit for bit. A netlist
+# from before scan insertion (an early sign-off of the top) has no scan flop yet.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
+}
 
 # The first stage of each synchronizer is the one flop kept without a scan twin, and it feeds
 # only the second stage, whose D is not sampled in this mode, so its own hold check is false as

@@ -124,12 +124,36 @@ foreach library $libraries {
 set ::clock_tree_built 1
 set ::sta_recovery_removal_checks_enabled 1
 
+# A flat addition names, in lines '# replaces PIN_PATTERN', the lane pins whose level bound it
+# takes over; a bound of the top that ends at such a pin has no endpoint flat.
+set replaced {}
+foreach file [setting EXTRA_SDC] {
+  foreach line [split [read [set handle [open $file]]] \n] {
+    if {[regexp {^# replaces (\S+)$} $line -> pattern]} {
+      lappend replaced $pattern
+    }
+  }
+  close $handle
+}
+
 # Reads an SDC and fails on each line that names nothing or cannot end a path here.
 proc read_constraints {file} {
   set text [capture [list read_sdc $file]]
   puts -nonewline $text
   foreach line [split $text \n] {
     if {[regexp -nocase {not found|does nothing|no path can|matches nothing|not a valid (start|end)point} $line]} {
+      if {[regexp {no path can end at '([^']+)'} $line -> pin]} {
+        set taken 0
+        foreach pattern $::replaced {
+          if {[string match $pattern $pin]} {
+            set taken 1
+          }
+        }
+        if {$taken} {
+          say "  replaced flat      [string trim $line]"
+          continue
+        }
+      }
       fail "constraint without effect: [string trim $line]"
     }
   }

@@ -150,3 +150,68 @@ Not checked
 Routed netlists and extracted SPEFs, the top's clock trees, the TT corner,
 pulse widths, slew and capacitance were not part of this run. OpenSTA ran only
 the func SS case, and the level sessions ran in the router alone.
+
+Routed levels (flat-1)
+======================
+
+Run ``flat-1``: ``make flat-timing THREADS=4`` at a91b3f7 on sign-off's final
+netlists and extracted SPEFs of ``signoff-lane-3`` and ``signoff-top-2``
+(RTL d4cdc11, layouts ``lane-route-3`` and ``top-route-3``), in the router.
+Every driver with a load is annotated (333,540), and no endpoint is untimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold fails
+     - Verdict
+   * - func SS
+     - -1.63 (1 endpoint)
+     - +26.80
+     - 0
+     - FAIL
+   * - func FF
+     - +40.88
+     - +9.86
+     - 0
+     - PASS
+   * - shift SS
+     - +3,521
+     - -37.09
+     - 33
+     - FAIL
+   * - shift FF
+     - +4,253
+     - -8.86
+     - 6
+     - FAIL
+
+The func SS miss is one path inside lane 0, from
+``u_cic/rails[0].integrator1[0]`` to ``integrator1[24]``. The same path has
++10.08 ps in lanes 1 and 6 and +22.28 ps in lanes 2 and 5, and the lane alone
+has +24.1 ps in ``signoff-lane-3``. The lanes differ only by the top's wire and
+buffer ahead of their ``lane_clk`` pin (36.1 to 38.5 ps), so the lane's clock
+pin slew is taken to move the path. It was not traced further and stays open.
+
+The shift misses are on the top's own output ports (``ring_out[2]``,
+``scan_out[0]`` to ``scan_out[3]``) and on one hop from lane 7 into the top's
+segment (``u_lane7/u_carrier3/mix_partial0[17]`` to ``u_receiver7/word[112]/SI``,
+-2.89 ps at FF). Flat, the scan_clk port budgets count from the mean arrival of
+all 78,625 scan_clk sinks (991.6 ps at SS), where the top alone counts from its
+own sinks, so the port reading differs from the level's. The hop is a real
+shift-mode hold miss that only flat timing sees, since the top's shift mode
+cannot read the lanes' scan arcs (pending, tool). Both stay open; the hop needs
+a hold buffer at the top.
+
+Flat clock arrivals at SS: lane_clk_N 8,335 sinks per lane at 574.0 to 594.0 ps
+(mean 582.5 to 585.0 ps) from the top pin, skew 17.4 ps; capture groups 875.1 to
+880.1 ps against 887.5 to 890.0 ps; core_clk 3,732 sinks at 404.0 to 441.1 ps
+(mean 426.6 ps, outside 350 +- 40 ps); SRAM clock pins 326.6 to 347.4 ps against
+346.6 ps.
+
+The first pass of this run failed func FF only on the top's acknowledge bound to
+the lane pins, which has no endpoint flat; the flat addition now names it
+(a91b3f7). The bad cases were rejected again on these inputs (tight clock
+-797.32 ps, missing SPEF, the lane's SPEF for the top with 6.189% unannotated).

@@ -123,6 +123,13 @@ reason = "scan flops are swapped in and stitched by the layout scripts"
 workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+# Each SRAM at the plan's 5 mW at full load, so power and drop figures that rest on it are
+# estimates.
+macro_mw.fakeram_256x128 = 5.0
+# The plan's bumps feed each rail on a 50 um grid on the M9 straps, the two rails 25 um apart in
+# both directions.
+sources.VDD = [["M9", 8.68, 25.0], ["M9", 8.68, 75.0], ["M9", 8.68, 125.0], ["M9", 8.68, 175.0], ["M9", 8.68, 225.0], ["M9", 58.68, 25.0], ["M9", 58.68, 75.0], ["M9", 58.68, 125.0], ["M9", 58.68, 175.0], ["M9", 58.68, 225.0], ["M9", 108.68, 25.0], ["M9", 108.68, 75.0], ["M9", 108.68, 125.0], ["M9", 108.68, 175.0], ["M9", 108.68, 225.0], ["M9", 158.68, 25.0], ["M9", 158.68, 75.0], ["M9", 158.68, 125.0], ["M9", 158.68, 175.0], ["M9", 158.68, 225.0], ["M9", 208.68, 25.0], ["M9", 208.68, 75.0], ["M9", 208.68, 125.0], ["M9", 208.68, 175.0], ["M9", 208.68, 225.0], ["M9", 258.68, 25.0], ["M9", 258.68, 75.0], ["M9", 258.68, 125.0], ["M9", 258.68, 175.0], ["M9", 258.68, 225.0], ["M9", 308.68, 25.0], ["M9", 308.68, 75.0], ["M9", 308.68, 125.0], ["M9", 308.68, 175.0], ["M9", 308.68, 225.0], ["M9", 358.68, 25.0], ["M9", 358.68, 75.0], ["M9", 358.68, 125.0], ["M9", 358.68, 175.0], ["M9", 358.68, 225.0], ["M9", 408.68, 25.0], ["M9", 408.68, 75.0], ["M9", 408.68, 125.0], ["M9", 408.68, 175.0], ["M9", 408.68, 225.0], ["M9", 458.68, 25.0], ["M9", 458.68, 75.0], ["M9", 458.68, 125.0], ["M9", 458.68, 175.0], ["M9", 458.68, 225.0], ["M9", 508.68, 25.0], ["M9", 508.68, 75.0], ["M9", 508.68, 125.0], ["M9", 508.68, 175.0], ["M9", 508.68, 225.0], ["M9", 558.68, 25.0], ["M9", 558.68, 75.0], ["M9", 558.68, 125.0], ["M9", 558.68, 175.0], ["M9", 558.68, 225.0], ["M9", 608.68, 25.0], ["M9", 608.68, 75.0], ["M9", 608.68, 125.0], ["M9", 608.68, 175.0], ["M9", 608.68, 225.0], ["M9", 658.68, 25.0], ["M9", 658.68, 75.0], ["M9", 658.68, 125.0], ["M9", 658.68, 175.0], ["M9", 658.68, 225.0], ["M9", 708.68, 25.0], ["M9", 708.68, 75.0], ["M9", 708.68, 125.0], ["M9", 708.68, 175.0], ["M9", 708.68, 225.0], ["M9", 758.68, 25.0], ["M9", 758.68, 75.0], ["M9", 758.68, 125.0], ["M9", 758.68, 175.0], ["M9", 758.68, 225.0]]
+sources.VSS = [["M9", 31.08, 50.0], ["M9", 31.08, 100.0], ["M9", 31.08, 150.0], ["M9", 31.08, 200.0], ["M9", 31.08, 250.0], ["M9", 81.08, 50.0], ["M9", 81.08, 100.0], ["M9", 81.08, 150.0], ["M9", 81.08, 200.0], ["M9", 81.08, 250.0], ["M9", 131.08, 50.0], ["M9", 131.08, 100.0], ["M9", 131.08, 150.0], ["M9", 131.08, 200.0], ["M9", 131.08, 250.0], ["M9", 181.08, 50.0], ["M9", 181.08, 100.0], ["M9", 181.08, 150.0], ["M9", 181.08, 200.0], ["M9", 181.08, 250.0], ["M9", 231.08, 50.0], ["M9", 231.08, 100.0], ["M9", 231.08, 150.0], ["M9", 231.08, 200.0], ["M9", 231.08, 250.0], ["M9", 281.08, 50.0], ["M9", 281.08, 100.0], ["M9", 281.08, 150.0], ["M9", 281.08, 200.0], ["M9", 281.08, 250.0], ["M9", 331.08, 50.0], ["M9", 331.08, 100.0], ["M9", 331.08, 150.0], ["M9", 331.08, 200.0], ["M9", 331.08, 250.0], ["M9", 381.08, 50.0], ["M9", 381.08, 100.0], ["M9", 381.08, 150.0], ["M9", 381.08, 200.0], ["M9", 381.08, 250.0], ["M9", 431.08, 50.0], ["M9", 431.08, 100.0], ["M9", 431.08, 150.0], ["M9", 431.08, 200.0], ["M9", 431.08, 250.0], ["M9", 481.08, 50.0], ["M9", 481.08, 100.0], ["M9", 481.08, 150.0], ["M9", 481.08, 200.0], ["M9", 481.08, 250.0], ["M9", 531.08, 50.0], ["M9", 531.08, 100.0], ["M9", 531.08, 150.0], ["M9", 531.08, 200.0], ["M9", 531.08, 250.0], ["M9", 581.08, 50.0], ["M9", 581.08, 100.0], ["M9", 581.08, 150.0], ["M9", 581.08, 200.0], ["M9", 581.08, 250.0], ["M9", 631.08, 50.0], ["M9", 631.08, 100.0], ["M9", 631.08, 150.0], ["M9", 631.08, 200.0], ["M9", 631.08, 250.0], ["M9", 681.08, 50.0], ["M9", 681.08, 100.0], ["M9", 681.08, 150.0], ["M9", 681.08, 200.0], ["M9", 681.08, 250.0], ["M9", 731.08, 50.0], ["M9", 731.08, 100.0], ["M9", 731.08, 150.0], ["M9", 731.08, 200.0], ["M9", 731.08, 250.0], ["M9", 756.08, 50.0], ["M9", 756.08, 100.0], ["M9", 756.08, 150.0], ["M9", 756.08, 200.0], ["M9", 756.08, 250.0]]
 
 # The lane is a hardened block with a bench and a mutant draw of its own (signoff/ddc_lane.toml);
 # the top's draw is kept to the top's own logic, the shared ring node and the wrappers.

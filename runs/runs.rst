@@ -229,8 +229,44 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - scan shift of lane, top and whole hierarchy: pass, chains of 19,611 to 19,628 flops
+   * - ``scan-2``
+     - d4cdc11, on lane-route-3 and top-route-3
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan shift of the routed lane, top and whole hierarchy: pass, 78,479 scan flops on 4 chains
+   * - ``power-1``
+     - d4cdc11, benches 7e84fde
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle over full load at SS: lane 4.8% synthesized and 6.1% routed, whole top 6.8% synthesized
+   * - ``flat-1``
+     - d4cdc11, on signoff-lane-3 and signoff-top-2
+     - flat timing
+     - -1.63 (func SS)
+     - -1.63
+     - -37.09 (shift SS)
+     - n/a
+     - n/a
+     - func FF passes; misses in runs/flat_timing.rst
+   * - ``signoff-top-2``
+     - d4cdc11, flow 2610bd4, config d1d7513
+     - sign-off
+     - +41.3 (FF)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL: electrical (one scan_en branch 346 ps slew), constrained open (tool); 27 passed; 243.4 mW, IR drop 1.25% over the top pins
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
-``flat_timing.rst``.
+``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``.

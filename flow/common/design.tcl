@@ -66,3 +66,18 @@ proc save_stage {stage} {
   write_verilog $design_dir/$stage/$design.v
   report_design_area
 }
+
+# Repairs slew, capacitance and fanout on every net, those of the case ports too. A net that case
+# analysis holds constant carries no slew, so repair left scan_en's branches as they came: a
+# BUFx2 drove 39 SE pins at 346 ps against the 320 ps limit at SS in the top's sign-off run
+# (signoff-top-2). The flow's constraints are the func mode's, which hold each case port at 0;
+# they are held so again once repair has run.
+proc repair_design_with_case_ports {} {
+  foreach port $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach port $::case_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}

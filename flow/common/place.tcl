@@ -24,7 +24,7 @@ foreach port $case_ports {
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $placement_density
 estimate_parasitics -placement
-repair_design
+repair_design_with_case_ports
 detailed_placement
 check_placement
 

@@ -20,7 +20,7 @@ report_worst_slack -min
 # REPAIR
 # Setup at SS and hold at both corners, on the global routes, before any wire is drawn. The
 # clock tree's delay stages are dont_touch from the tree stage.
-repair_design
+repair_design_with_case_ports
 repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
 detailed_placement
 check_placement
@@ -62,5 +62,11 @@ foreach corner_name $corners {
 }
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators
+# The same with the case ports free, as sign-off's other mode drives them.
+foreach port $case_ports {
+  unset_case_analysis [get_ports $port]
+}
+puts "route: limits with the case ports free"
 report_check_types -max_slew -max_capacitance -violators
 report_clock_skew

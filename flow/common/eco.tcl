@@ -2,12 +2,18 @@ set design $::env(DESIGN)
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set design_dir $build_dir/$design
-set spef_dir $::env(SPEF_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 source $flow_dir/$design/setup.tcl
 source $flow_dir/$design/eco.tcl
 source $flow_dir/common/checks.tcl
+# A level may time its ECO in another mode, with its blocks' views of that mode.
+if {![info exists eco_sdc]} {
+  set eco_sdc $sdc_file
+}
+if {![info exists eco_macro_libs]} {
+  set eco_macro_libs $macro_libs
+}
 
 # KIT AT EACH CORNER
 define_corners {*}$eco_corners
@@ -25,7 +31,7 @@ foreach corner $eco_corners {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $vt # $corner] $group]
     }
   }
-  foreach view $macro_libs {
+  foreach view $eco_macro_libs {
     read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $view]
   }
 }
@@ -33,21 +39,16 @@ foreach corner $eco_corners {
 # ROUTED DESIGN
 read_db $design_dir/route/$design.odb
 set ::clock_tree_built 1
-read_constraints $sdc_file
+read_constraints $eco_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The route stage's extraction, read at each corner as that stage reads it.
 foreach corner $eco_corners {
-  read_spef -corner $corner $spef_dir/$corner.spef
+  read_spef -corner $corner $design_dir/route/$design.spef
 }
 
-# Only cells that the repair adds or resizes may move.
 set block [ord::get_db_block]
-set standing {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend standing $inst
-  }
-}
 foreach pattern $eco_frozen {
   foreach inst [get_cells -hierarchical -quiet $pattern] {
     set_dont_touch $inst
@@ -74,6 +75,21 @@ set before [net_drivers]
 # Hold is mended by buffers in front of the listed endpoints alone, one at a time, while setup
 # keeps its margin, and the rest of the design stays as routed.
 remove_fillers
+# Only cells that the repair adds or resizes may move.
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
+  }
+}
+
+# The endpoints' worst hold before the repair, at each corner.
+foreach corner $eco_corners {
+  foreach pattern $eco_endpoints {
+    report_checks -path_delay min -corner $corner -to [get_pins -quiet -hierarchical $pattern] \
+      -group_path_count 3 -format end
+  }
+}
 global_route -start_incremental
 set added 0
 foreach pattern $eco_endpoints {
@@ -114,17 +130,20 @@ dict for {name state} [net_drivers] {
 }
 puts "eco: $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $design_dir/eco/drc.rpt
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+file mkdir $design_dir/eco
+detailed_route -output_drc $design_dir/eco/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]
+filler_placement $fill_cells
 global_connect
+check_placement
 
 # REPORTS
 foreach corner $eco_corners {
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
+  foreach side {max min} {
+    report_checks -path_delay $side -corner $corner -group_path_count 1 -format end
+  }
 }
 report_checks -path_delay min -group_path_count 5 -format end
-file mkdir $design_dir/eco
 write_db $design_dir/eco/$design.odb
 write_def $design_dir/eco/$design.def
 write_verilog $design_dir/eco/$design.v

@@ -149,7 +149,7 @@ define layout_stage
 	@mv $@.part $@
 endef
 
-.PRECIOUS: $(foreach stage,floorplan scan place cts route views,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/equiv_place/pass
+.PRECIOUS: $(foreach stage,floorplan scan place cts route eco views,$(BUILD)/%/$(stage)/$(stage).log) $(BUILD)/%/equiv_place/pass
 
 # A level's clock and ECO settings count only for the stage that reads them.
 STAGE_SETTINGS := clock eco
@@ -190,12 +190,21 @@ $(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.log FORCE
 $(BUILD)/%/route/route.log: $(BUILD)/%/route/inputs.md5
 	$(call layout_stage,$*,route)
 
+# ECO on the routed database, with the level's ECO settings and the views that they name.
+$(BUILD)/%/eco/inputs.md5: $(BUILD)/%/route/route.log FORCE
+	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,eco,eco) $($(*)_ECO_INPUTS) $(call asap7_libs,FF),$(call layout_command,$*,eco) $(LAYOUT_VERSION))
+
+$(BUILD)/%/eco/eco.log: $(BUILD)/%/eco/inputs.md5
+	$(call layout_stage,$*,eco)
+
 # Views of a routed partition for the level above: Liberty at each corner, each in a session
-# of its own, and the abstract with the slow one.
-VIEW_CORNERS := SS TT FF
+# of its own, and the abstract with the slow one. The shift mode's views, at SS and FF, serve
+# the level above in its ECO stage only.
+VIEW_CORNERS       := SS TT FF
+VIEW_SHIFT_CORNERS := SS FF
 
 $(BUILD)/%/views/inputs.md5: $(BUILD)/%/route/route.log FORCE
-	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,views) $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) $(LAYOUT_VERSION))
+	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,views) constraints/$*.shift.sdc $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) shift $(VIEW_SHIFT_CORNERS) $(LAYOUT_VERSION))
 
 $(BUILD)/%/views/views.log: $(BUILD)/%/views/inputs.md5
 	@echo "views of $* in $(@D)"
@@ -204,6 +213,11 @@ $(BUILD)/%/views/views.log: $(BUILD)/%/views/inputs.md5
 	  echo "$(call layout_command,$*,views,CORNER=$$corner)" >> $@.part; \
 	  $(call layout_command,$*,views,CORNER=$$corner) >> $@.part 2>&1 \
 	    || { tail -n 30 $@.part >&2; echo "views of $* failed: $@.part" >&2; exit 1; }; \
+	done
+	@for corner in $(VIEW_SHIFT_CORNERS); do \
+	  echo "$(call layout_command,$*,views,MODE=shift CORNER=$$corner)" >> $@.part; \
+	  $(call layout_command,$*,views,MODE=shift CORNER=$$corner) >> $@.part 2>&1 \
+	    || { tail -n 30 $@.part >&2; echo "shift views of $* failed: $@.part" >&2; exit 1; }; \
 	done
 	@mv $@.part $@
 

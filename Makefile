@@ -30,11 +30,15 @@ fribourg_ddc_LAYOUT_ENV    := LANE_VIEWS=$(LANE_VIEWS)
 fribourg_ddc_LAYOUT_INPUTS := $(LANE_VIEWS)/ddc_lane.lef $(LANE_VIEWS)/ddc_lane_SS.lib
 $(BUILD)/fribourg_ddc/floorplan/inputs.md5: $(LANE_VIEWS)/views.log
 
+# The top's ECO is timed in shift mode with the lane's shift views.
+fribourg_ddc_ECO_INPUTS := $(LANE_VIEWS)/ddc_lane_shift_SS.lib $(LANE_VIEWS)/ddc_lane_shift_FF.lib
+$(BUILD)/fribourg_ddc/eco/inputs.md5: $(LANE_VIEWS)/views.log
+
 # FINAL
 # The last routed database of each level (the ECO's where one has run) is written as final.def and
 # streamed to GDS with the cells' and macros' layouts. The SRAM view ships no layout and stays empty.
 ddc_lane_FINAL     ?= route
-fribourg_ddc_FINAL ?= route
+fribourg_ddc_FINAL ?= eco
 KIT_GDS      := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 KIT_LYT      := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -88,7 +92,7 @@ floorplan_check = DESIGN=$(1) DEF=$(2) LANE_VIEWS=$(LANE_VIEWS) \
 
 # TARGETS
 .PHONY: synth-lane synth-top equiv-lane equiv-top models test bench cases cases-check
-.PHONY: cts-top route-lane route-top final-lane final-top
+.PHONY: cts-top route-lane route-top eco-top final-lane final-top
 .PHONY: place-lane place-top cts-lane views-lane equiv-lane-placed early-lane early-top signoff picture
 .PHONY: check-floorplan check-floorplan-bad check-reset-x check-scan ci-flow coverage
 
@@ -104,6 +108,7 @@ cts-lane: $(BUILD)/ddc_lane/cts/cts.log
 cts-top: $(BUILD)/fribourg_ddc/cts/cts.log
 route-lane: $(BUILD)/ddc_lane/route/route.log
 route-top: $(BUILD)/fribourg_ddc/route/route.log
+eco-top: $(BUILD)/fribourg_ddc/eco/eco.log
 views-lane: $(LANE_VIEWS)/views.log
 equiv-lane-placed: $(BUILD)/ddc_lane/equiv_place/pass
 
@@ -300,7 +305,11 @@ check-layout-bad:
 #   make flat-timing FLAT_PARASITICS=estimated FLAT_IDEAL_CLOCKS="core_clk ring_clk scan_clk" \
 #     FLAT_LANE_NETLIST=build/ddc_lane/cts/ddc_lane.v FLAT_LANE_DEF=build/ddc_lane/cts/ddc_lane.def \
 #     FLAT_TOP_NETLIST=build/fribourg_ddc/place/fribourg_ddc.v FLAT_TOP_DEF=build/fribourg_ddc/place/fribourg_ddc.def
-# FLAT_TIMER="sta -no_init -exit" runs the same script in OpenSTA.
+# The sessions run in OpenSTA, sign-off's own timer, the four of them side by side (about 15
+# minutes each). The router's timer adds a crosstalk delay that varies from lane to lane and that
+# sign-off does not count: on the routed levels of flat-1 it read -1.63 ps on a path in lane 0
+# that OpenSTA reads at +55.53 ps in every lane. FLAT_TIMER= (empty) runs the router instead,
+# in about half a minute a session, for development.
 .PHONY: flat-timing flat-timing-bad
 FLAT                 := $(BUILD)/flat
 FLAT_MODES           := func shift
@@ -313,7 +322,7 @@ FLAT_LANE_VIEW       ?= $(LANE_VIEWS)/ddc_lane_SS.lib
 FLAT_UNANNOTATED_PCT ?= 0.1
 FLAT_PARASITICS      ?= extracted
 FLAT_IDEAL_CLOCKS    ?=
-FLAT_TIMER           ?=
+FLAT_TIMER           ?= $(STA) -no_init -exit
 
 # Estimated parasitics for development, one file per level for both corners.
 FLAT_ESTIMATES :=
@@ -358,17 +367,20 @@ flat_verdict = $$(test $(4) -eq 0 && grep -q "^flat_timing: $(2) $(3) PASS" $(1)
 
 flat-timing: $(FLAT_ESTIMATES)
 	@rm -rf $(FLAT)/runs && mkdir -p $(FLAT)/runs
+	@for mode in $(FLAT_MODES); do $(call flat_levels,$(FLAT)/runs,$$mode); done
 	@for mode in $(FLAT_MODES); do \
-	  $(call flat_levels,$(FLAT)/runs,$$mode); \
 	  for corner in $(FLAT_CORNERS); do \
-	    run=$(FLAT)/runs/$${mode}_$$corner; start=$$(date +%s); status=0; \
-	    extra=$$(test -f constraints/fribourg_ddc.flat.$$mode.sdc && echo constraints/fribourg_ddc.flat.$$mode.sdc); \
-	    $(call flat_session,$$run,$$mode,$$corner,UNTIMED=$(FLAT)/runs/levels EXTRA_SDC="$$extra") > $$run.log 2>&1 || status=$$?; \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    row=$$(cat $$run/row.txt 2>/dev/null || printf '%-6s %-6s %-63s' $$mode $$corner "no result, see $$run.log"); \
-	    printf '%s %5d s  %s\n' "$$row" $$seconds $(call flat_verdict,$$run,$$mode,$$corner,$$status) >> $(FLAT)/runs/rows.txt; \
+	    ( run=$(FLAT)/runs/$${mode}_$$corner; start=$$(date +%s); status=0; \
+	      extra=$$(test -f constraints/fribourg_ddc.flat.$$mode.sdc && echo constraints/fribourg_ddc.flat.$$mode.sdc); \
+	      $(call flat_session,$$run,$$mode,$$corner,UNTIMED=$(FLAT)/runs/levels EXTRA_SDC="$$extra") > $$run.log 2>&1 || status=$$?; \
+	      seconds=$$(( $$(date +%s) - start )); \
+	      row=$$(cat $$run/row.txt 2>/dev/null || printf '%-6s %-6s %-63s' $$mode $$corner "no result, see $$run.log"); \
+	      printf '%s %5d s  %s\n' "$$row" $$seconds $(call flat_verdict,$$run,$$mode,$$corner,$$status) > $$run.row ) & \
 	  done; \
-	done
+	done; wait
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  cat $(FLAT)/runs/$${mode}_$$corner.row 2>/dev/null || printf '%-6s %-6s no row %60s FAIL\n' $$mode $$corner ""; \
+	done; done > $(FLAT)/runs/rows.txt
 	@{ echo "Flat timing of fribourg_ddc with ddc_lane in every lane, parasitics $(FLAT_PARASITICS) (ps)"; echo; \
 	  printf '%-6s %-6s %10s %12s %10s %12s %6s %8s %7s  %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" \
 	    "hold TNS" untimed "no RC" time verdict; \

@@ -142,7 +142,8 @@ proc read_constraints {file} {
   puts -nonewline $text
   foreach line [split $text \n] {
     if {[regexp -nocase {not found|does nothing|no path can|matches nothing|not a valid (start|end)point} $line]} {
-      if {[regexp {no path can end at '([^']+)'} $line -> pin]} {
+      if {[regexp {no path can end at '([^']+)'} $line -> pin]
+          || [regexp {'([^']+)' is not a valid endpoint} $line -> pin]} {
         set taken 0
         foreach pattern $::replaced {
           if {[string match $pattern $pin]} {
@@ -302,8 +303,50 @@ if {$parasitics ne "extracted"} {
 }
 
 # TOP CONSTRAINTS
+# The top's port budgets count from the mean clock arrival at the top's own registers, as the
+# top's sign-off counts them, where each lane is a timing view without registers. Flat, the
+# sign-off helper would take the mean over every register of the clock, the lanes' too, and so
+# move the top's port budgets by the lanes' insertion (flat-1: the scan_clk mean of all 78,625
+# sinks was 991.6 ps at SS). Once the top's SDC has sourced the helper, at_mean_arrival is
+# replaced for the top's SDC alone: the mean of each rising-edge flop's arrival at its clock pin,
+# midway between early and late, outside the lane copies, and the flop nearest to it as the
+# reference. A clock without such a flop counts from its ideal edge, as the helper does.
+proc top_at_mean_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lsearch -glob $::copies_patterns $name] >= 0} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(SDFH|DFFH|ASYNC_DFFH)} $cell]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} continue
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $arrivals]} {
+    say "  reference          $clock: no flop of the top's own, ideal edge"
+    return [list -clock [get_clocks $clock]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0] }]] 0 1]
+  say [format "  reference          %s: %d flops of the top's own, mean %.1f, %s" $clock \
+    [llength $arrivals] $mean $best]
+  return [list -clock [get_clocks $clock] -reference_pin [get_pins $best]]
+}
+set copies_patterns [lmap instance $copies { string cat $instance /* }]
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock} { top_at_mean_arrival $clock }
+  }
+  return $result
+}
 stage "constraints"
 read_constraints $top_sdc
+rename ::source {}
+rename ::flat_source ::source
 
 # LANE CONSTRAINTS
 # The lane's SDC is run once for each copy through the procedures below. Its clocks become the

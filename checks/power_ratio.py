@@ -167,9 +167,15 @@ def write_activity(table, path):
 def rename_modules(source, target, top, prefix):
     with open(source) as handle:
         text = handle.read()
-    names = set(re.findall(r"^module\s+(\S+?)\s*\(", text, re.M)) - {top}
+    modules = set(re.findall(r"^module\s+(\S+?)\s*\(", text, re.M))
+    if top not in modules:
+        raise Fault(f"{source} does not define {top}")
+    names = modules - {top}
     if not names:
-        raise Fault(f"{source} defines no module besides {top}")
+        # A flat netlist, such as a routed one, has nothing that could clash.
+        with open(target, "w") as handle:
+            handle.write(text)
+        return
     pattern = re.compile(r"^(module\s+|\s+)(" + "|".join(re.escape(name) for name in sorted(names, key=len, reverse=True))
                          + r")(\s*\(|\s+\S)", re.M)
     renamed = pattern.sub(lambda match: match.group(1) + prefix + match.group(2) + match.group(3), text)

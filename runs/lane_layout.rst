@@ -114,3 +114,30 @@ lane_clk 550.1 to 568.0 ps (mean 558.6 ps, skew 17.8 ps), which with the top's 3
 
 The shift SDC named the synchronizer first stages by path in this run; they are named by
 cell since d1d7513, which matches the same pins at the lane (run ``lane-sdc-1`` below).
+
+Third pass
+==========
+
+The flow now repairs slew with the case ports free (ebfa36b), which found the top's scan_en
+branch over its limit. The lane was laid out again with it (``lane-route-4``, flow ebfa36b,
+RTL d4cdc11) and its views gained shift-mode Liberty at SS and FF for the top's ECO stage
+(a251854). The lane's own scan_en tree needed no change: with the case ports free the route
+stage's report lists no slew or capacitance violator.
+
+``signoff-lane-4`` read ``lane-route-4``: **SIGNOFF PASS ddc_lane**, 27 checks passed, the
+same 7 not applicable, in 22 minutes on eight jobs (``signoff run signoff/ddc_lane.toml -j 8
+--record``). Setup WNS +24.2 ps (func, SS), hold WNS +9.86 ps (FF), 21.38 mW at TT, IR drop
+0.36% (2.53 mV), 37,861 timed endpoints, 145,843 um of wire. Excerpt::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ddc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The own checks on the same layout with the router's SPEF (``layout-checks-2``, ``make
+check-layout LEVEL=ddc_lane DB=build/ddc_lane/final/final.odb
+SPEF=build/ddc_lane/route/ddc_lane.spef``): hold buffers 534 cells, 0.66%; SLVT 3.4%;
+utilization 58.3%; lane_clk 550.2 to 568.2 ps (mean 558.7 ps, skew 17.9 ps); the capture
+group 849.8 to 854.5 ps against its schedule of 863.7 ps, 13.9 ps off at worst.

@@ -4,20 +4,20 @@ ddc_lane,bench_idle_from_ns,7198.2
 ddc_lane,bench_idle_to_ns,11233
 ddc_lane,bench_load_from_ns,5311.4
 ddc_lane,bench_load_to_ns,10840.4
-ddc_lane,cell_area_um2,6222
+ddc_lane,cell_area_um2,6222.07
 ddc_lane,core_area_um2,10749.5
 ddc_lane,die_area_um2,11213.3
 ddc_lane,excepted_endpoints,14212
 ddc_lane,exceptions,25
-ddc_lane,hold_slack_ns,0.009856
+ddc_lane,hold_slack_ns,0.009863
 ddc_lane,max_delays_ns,6.3638
 ddc_lane,multicycles,0
 ddc_lane,period_ns,0.8138
-ddc_lane,power_mw,21.378
-ddc_lane,setup_slack_ns,0.02413
+ddc_lane,power_mw,21.3778
+ddc_lane,setup_slack_ns,0.024205
 ddc_lane,synth_cells,34522
 ddc_lane,timed_endpoints,37861
-ddc_lane,wire_length_um,145840
+ddc_lane,wire_length_um,145843
 fribourg_ddc,bench_cycles_per_word,4
 fribourg_ddc,bench_idle_from_ns,17218.1
 fribourg_ddc,bench_idle_to_ns,18270.9

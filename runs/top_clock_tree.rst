@@ -48,6 +48,59 @@ about four levels down, and the builder gives each its own five-level subtree ac
 die, so the registers behind them set the mean. Larger sink clusters (40 within 80 um) made
 it worse (430 ps). This miss is open.
 
+Second look (``top-cts-7`` to ``top-cts-12``)
+---------------------------------------------
+
+On the top of commit ebfa36b (RTL d4cdc11), the tree stage was run again with one change at
+a time and read at the stage's own report (placement estimate, SS), where the committed
+stage gives a mean of 439.7 ps over the 3,736 registers off the schedule, a path depth of 12
+to 15 and 262 buffers.
+
+The routed tree (``top-route-4``) was traced from two registers back to the port. Both paths
+run through eleven buffers. The first five after the clock mux (79 to 251 ps) have a fanout
+of one or two and stand within 50 um of the mux, so the depth comes from the trunk that every
+register shares, not from the gated subtrees alone. The read-path gate's 896 registers
+spread over 490 um (x = 172 to 661 um), its subtree takes 225 ps, and its clock pin hangs at
+218 ps; the FIFO gate's 1,048 registers stand within 53 um and take 124 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 22 26
+
+   * - Run
+     - Change
+     - Mean off the schedule
+     - Seen
+   * - 7
+     - the builder may copy clock gates (``-clone_clock_gates``)
+     - worse (depth 12 to 16)
+     - three copies made; latency 366 to 461 ps
+   * - 8
+     - the read-path gate split by x into four copies, each at its registers' centre
+     - 449.1 ps
+     - gate reached 147 ps before the last register (229 before), but the trunk stayed
+   * - 9
+     - no pin latency for the SRAMs (their schedule built afterwards by climbing)
+     - 433.3 ps at the tree, depth 13 to 15
+     - the SRAM schedule is not what deepens the trunk
+   * - 10
+     - no tree waits for another (``-no_tree_balance``)
+     - 439.7 ps
+     - no change
+   * - 11
+     - longest span between tree cells 60, 80, 100, 130 and 200 um
+     - 416.4 ps at 100 um (depth 8 to 13), 420.4 ps at 130 um; 200 um as committed
+     - about 20 ps, short of the 390 ps bound even before routing, which lowered the
+       mean by about 20 ps in ``top-route-3``
+   * - 12
+     - the committed stage again
+     - 439.7 ps
+     - the same DEF as before, byte for byte
+
+None of these was kept: none reaches the bound, and the span setting was found by trying
+values, with no cause that explains it. The trunk's single-fanout stages are the next thing
+to trace; a per-column read gate in the RTL would also shorten the read path's subtree.
+
 scan_clk
 ========
 

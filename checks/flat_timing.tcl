@@ -173,7 +173,16 @@ proc untimed_endpoints {} {
       set listing 0
     } elseif {$listing && [string trim $line] ne ""} {
       set pin [string trim $line]
-      set path [capture [list report_checks -to [get_pins $pin] -format end]]
+      # check_setup names output ports as well as pins.
+      set object [get_pins -quiet $pin]
+      if {$object eq ""} {
+        set object [get_ports -quiet $pin]
+      }
+      if {$object eq ""} {
+        fail "check_setup names $pin, which is neither a pin nor a port"
+        continue
+      }
+      set path [capture [list report_checks -to $object -format end]]
       if {![regexp {\((MET|VIOLATED)\)} $path]} {
         lappend untimed [string map [list "\\/" /] $pin]
       }

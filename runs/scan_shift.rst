@@ -23,6 +23,18 @@ of one partition. A clock tree is taken to be the first cell behind a
 register's clock pin that is not a buffer, inverter or clock gate, which is the
 output of each ``clock_mux``.
 
+Run ``scan-3`` repeated the three shifts on the routed netlists of this pass: ``make
+check-scan-lane check-scan-top check-scan-hierarchy THREADS=4
+LANE_NETLIST=build/ddc_lane/route/ddc_lane.v TOP_NETLIST=build/fribourg_ddc/eco/fribourg_ddc.v``
+(``lane-route-4`` and the top's ECO stage of ``top-route-4``, RTL d4cdc11). All three pass::
+
+    scan_shift: PASS ddc_lane, 9328 scan flops on 4 chains
+    scan_shift: PASS fribourg_ddc, 3887 scan flops on 4 chains
+    scan_shift: PASS fribourg_ddc, 78479 scan flops on 4 chains
+
+The hierarchy took 19,884 shift cycles, built in 406 s and ran in 11.2 s. The figures
+below are those of ``scan-1``.
+
 .. list-table::
    :header-rows: 1
 

@@ -324,7 +324,14 @@ proc top_at_mean_arrival {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set name [get_full_name $pin]
-    if {[lsearch -glob $::copies_patterns $name] >= 0} continue
+    set inside 0
+    foreach pattern $::copies_patterns {
+      if {[string match $pattern $name]} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} continue
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {![regexp {^(SDFH|DFFH|ASYNC_DFFH)} $cell]} continue
     set early [get_property $pin arrival_min_rise]

@@ -336,7 +336,10 @@ proc top_at_mean_arrival {clock} {
     if {![regexp {^(SDFH|DFFH|ASYNC_DFFH)} $cell]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} continue
+    # A flop that no edge of the clock reaches here (one behind a mux that case analysis
+    # turns away) has no finite arrival and is no sink of this clock.
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} continue
     lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
   }
   if {![llength $arrivals]} {
@@ -776,11 +779,15 @@ foreach line [split [read $table] \n] {
 }
 close $table
 
+# Midway between early and late; empty where no edge arrives, which the router gives as an
+# empty value and OpenSTA as INF.
 proc arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {$early eq "" || $late eq ""} {
-    return ""
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return ""
+    }
   }
   expr {($early + $late) / 2}
 }

@@ -113,7 +113,29 @@ if {[info commands set_thread_count] ne ""} {
 
 # LIBRARIES
 # LVT comes first, because the first Liberty sets the units.
+# The kit's clock gates (ICG*) give GCLK's falling arc from CLK a condition, ENA or SE. OpenSTA
+# then passes no rising edge through a gate whose ENA or SE is held at 1, as SE is in shift
+# mode, and every register behind it goes unclocked: a first flat shift run in OpenSTA (flat-2)
+# found scan_clk at 3,785 registers of 78,661 and none of the chain hops between lanes timed.
+# Each sequential library is therefore read from a copy under OUT whose gate arcs carry no
+# condition, and a library with no such arc to mend fails the run.
+file mkdir $out/liberty
 foreach library $libraries {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    set mended [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {!$mended} {
+      fail "no clock gate arc to mend in $library"
+      continue
+    }
+    set library $out/liberty/[file tail $library]
+    set handle [open $library w]
+    puts -nonewline $handle $text
+    close $handle
+    say "  mended            $mended clock gate arcs in [file tail $library]"
+  }
   read_liberty $library
 }
 

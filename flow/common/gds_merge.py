@@ -54,6 +54,10 @@ for cell in merged.top_cells():
         print(f"gds_merge: ERROR orphan cell {cell.name}")
         errors += 1
 
-merged.write(args.out)
+# Without the writer's time stamps the same layout gives the same file byte for byte, so that a
+# level merged again still matches the GDS that its sign-off run read.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(args.out, options)
 print(f"gds_merge: {args.out} with {merged.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

@@ -13,11 +13,17 @@ set eco_macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x
 
 # REACH
 # Hold is mended on the scan data pins of the top's own flops, where every hop into the top's
-# segment ends. The lanes are hardened and are not touched.
+# segment ends, and on the first lane's scan inputs, where the chains enter from the top's
+# scan_in ports. The scan_in ports' budgets count from the mean scan_clk arrival at the top's
+# own flops, and lane 0's chain heads are clocked later than that: flat timing read their hold
+# at -61.65 ps at SS and -9.14 ps at FF (flat-2), and this stage, with the lane's shift views,
+# at -59.61 ps at SS. Buffers go in front of the lane pins; the lanes themselves are not
+# touched.
 set eco_endpoints {
   */SI
+  u_lane0/scan_in*
 }
-set eco_frozen {u_lane* u_core_clk_mux/root_delay_* clkbuf_* clkload*}
+set eco_frozen {u_core_clk_mux/root_delay_* clkbuf_* clkload*}
 
 # HOLD
 # 10 ps stay in hand, as at the route stage's repair, because flat timing reads hold 4 to 6 ps

@@ -215,3 +215,73 @@ The first pass of this run failed func FF only on the top's acknowledge bound to
 the lane pins, which has no endpoint flat; the flat addition now names it
 (a91b3f7). The bad cases were rejected again on these inputs (tight clock
 -797.32 ps, missing SPEF, the lane's SPEF for the top with 6.189% unannotated).
+
+Flat timing in OpenSTA (flat-2)
+===============================
+
+From this pass on, ``make flat-timing`` runs its sessions in OpenSTA, sign-off's own timer,
+the four of them side by side. The router's timer adds a crosstalk delay that varies from
+lane to lane with the aggressors' timing: the func SS miss of ``flat-1`` (-1.63 ps, lane 0,
+``u_cic/rails[0].integrator1[0]`` to ``integrator1[24]``) reads +55.53 ps in OpenSTA, in
+every lane alike, on the same netlists and SPEFs. Three more changes were needed:
+
+- The top's port budgets count from the mean clock arrival at the top's own flops, as the
+  top's sign-off counts them, not from every flop of the clock, lanes included (``flat-1``
+  took scan_clk's mean over all 78,625 sinks, 991.6 ps at SS, which moved the top's output
+  budgets by the lanes' insertion and gave the -37.09 ps at the output ports).
+- OpenSTA passes no rising edge through an ASAP7 clock gate whose ENA or SE is held at 1,
+  because the gate's falling arc carries the condition 'ENA or SE'. In shift mode SE is 1, so
+  a first attempt clocked 3,785 of 78,661 registers and timed no chain hop between lanes.
+  The sequential libraries are read from copies without that condition (30 arcs at each
+  corner), and the lane alone in shift mode went from 15,893 untimed endpoints to none.
+- Unreached pins read INF in OpenSTA, and check_setup names output ports too; both are
+  handled.
+
+Run ``flat-2``: ``make flat-timing THREADS=2`` at e783b01, on sign-off's final netlists and
+extracted SPEFs of ``signoff-lane-4`` and of the stopped ``signoff-top-4`` (layouts
+``lane-route-4`` and ``top-route-4``, RTL d4cdc11). Every driver with a load is annotated
+(333,994) and no endpoint is untimed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold fails
+     - Verdict
+   * - func SS
+     - +24.20
+     - +26.80
+     - 0
+     - PASS
+   * - func FF
+     - +40.93
+     - +9.86
+     - 0
+     - PASS
+   * - shift SS
+     - +3,475
+     - -61.65
+     - 4
+     - FAIL
+   * - shift FF
+     - +4,246
+     - -9.14
+     - 2
+     - FAIL
+
+The shift misses are the four chains' entry from the top's ``scan_in`` ports into lane 0's
+chain heads (``u_lane0/u_registers/coefficient_word[6].stored[12]`` and three more): the
+ports' budgets count from the top's own flops (mean 825.5 ps at SS), and lane 0's chain
+heads are clocked later. Neither level times this path alone, because the top's sign-off
+reads the lane by its func view. The lane-to-lane hops hold with +137.15 ps at SS and
++71.57 ps at FF, and the hop from lane 7 into the top's segment, which ``flat-1`` read at
+-2.89 ps at FF in the router, holds in OpenSTA. The top's ECO stage now mends the four
+entries (4f080bb).
+
+Flat clock arrivals at SS: lane_clk_N 8,335 sinks per lane at 577.5 to 597.4 ps (mean 585.9
+to 588.3 ps) from the top pin, skew 17.5 ps; capture groups 876.0 to 883.5 ps against 890.9 to
+893.3 ps; core_clk 3,732 sinks at 407.3 to 428.4 ps (mean 417.8 ps, outside 350 +- 40 ps);
+SRAM clock pins 317.4 to 344.4 ps against 337.8 ps; scan_clk 78,625 sinks at 726.2 to
+1,314.7 ps. Each session took 10 to 12 minutes.

@@ -68,6 +68,11 @@ Results
      - 21.382
      - 0.944
      - 4.4%
+   * - ``fribourg_ddc``, routed, lanes included, extracted SPEF (``power-2``)
+     - SS
+     - 139.114
+     - 12.792
+     - 9.2%
 
 ::
 
@@ -94,6 +99,36 @@ open through the idle run, as a stuck enable would. It is rejected by the
 check's verdict::
 
     power_ratio: ddc_lane FAIL idle 8.116 mW / full 13.583 mW = 59.8%
+
+Routed top (power-2)
+====================
+
+Run ``power-2``: ``make check-power-top THREADS=3`` with sign-off's final netlists and
+SS SPEFs of this pass, the top's from ``signoff-top-3`` (layout ``top-route-4``) and the
+lane's from ``signoff-lane-4`` (``lane-route-4``), read at every lane copy::
+
+    make check-power-top THREADS=3 \
+      POWER_NETLIST_fribourg_ddc=build/signoff/fribourg_ddc/layout/final.v \
+      POWER_NETLIST_ddc_lane=build/signoff/ddc_lane/layout/final.v \
+      POWER_SPEF_fribourg_ddc="- build/signoff/fribourg_ddc/parasitics/SS.spef \
+        u_lane0 build/signoff/ddc_lane/parasitics/SS.spef ... u_lane7 build/signoff/ddc_lane/parasitics/SS.spef"
+
+::
+
+    full test=workload, 6642.4 to 7804.1 ns: standard cells 139.114 mW (sequential 77.886,
+      combinational 28.574, clock 32.657, leakage 1.959)
+    idle test=idle, 17218.2 to 18270.0 ns: standard cells 12.792 mW (sequential 4.256,
+      combinational 2.963, clock 5.571, leakage 2.665)
+    SRAMs (estimate, 5.0 mW each at full load, scaled by their clock): idle 0.00 mW,
+      full 40.00 mW, not counted in the ratio
+    power_ratio: fribourg_ddc PASS idle 12.792 mW / full 139.114 mW = 9.2%
+
+All 333,984 drivers are annotated from the simulation. Each lane idles at about 1.06 mW.
+Against the synthesized figure (6.8%), the built clock trees of the eight lanes and the top
+add most of the idle power: 5.57 mW of the 12.79 mW is the clock group. The router's own
+netlist holds its fill cells, which the simulator has no model for, so sign-off's netlist
+stands in; the first attempt stopped on the flat lane netlist, which the script now reads
+as it is (4a226f2).
 
 Activity from the RTL
 =====================
@@ -125,9 +160,8 @@ so it understates the ratio. The check therefore simulates the netlist.
 Not covered
 ===========
 
-- The top is not routed yet, so its figure has no wires and no clock trees.
-  The routed top is checked with its netlist and one SPEF for the top and one
-  for each lane instance (see the Makefile).
+- The synthesized top's figure has no wires and no clock trees; ``power-2``
+  measures the routed top.
 - Glitches are not counted, as in the sign-off check, because the simulation
   has no delays.
 - The SRAM figures rest on the specification's 5 mW per macro and are estimates.

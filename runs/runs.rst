@@ -265,6 +265,78 @@ threads gave the same routed DEF byte for byte.
      - 0
      - 0
      - SIGNOFF FAIL: electrical (one scan_en branch 346 ps slew), constrained open (tool); 27 passed; 243.4 mW, IR drop 1.25% over the top pins
+   * - ``lane-route-4``
+     - d4cdc11, flow ebfa36b
+     - routed
+     - +20.70
+     - 0
+     - +9.93
+     - 0
+     - 0
+     - case ports free during slew repair; views gain shift Liberty (a251854)
+   * - ``signoff-lane-4``
+     - d4cdc11, flow ebfa36b
+     - sign-off
+     - +24.2 (SS)
+     - 0
+     - +9.86 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks; 21.38 mW, IR drop 0.36%
+   * - ``top-route-4``
+     - d4cdc11, flow ebfa36b, ECO stage 51b4b39
+     - routed, ECO
+     - +41.38
+     - 0
+     - +11.67
+     - 0
+     - 0
+     - no slew violator with scan_en free; the shift-mode ECO found SI hold at +11.67 ps (FF) and added nothing
+   * - ``top-cts-7`` to ``top-cts-13``
+     - d4cdc11, flow ebfa36b
+     - tree stage trials
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core_clk mean 416 to 449 ps at the tree stage; none kept (top_clock_tree.rst)
+   * - ``layout-checks-2``
+     - on lane-route-4, top-route-4
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold buffers 0.66% and 1.78%, SLVT 3.4% and 1.1%; core_clk mean 411.4 ps fails
+   * - ``scan-3``
+     - on lane-route-4, top-route-4
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan shift of the routed lane, top and hierarchy: pass, 78,479 scan flops on 4 chains
+   * - ``power-2``
+     - on signoff-lane-4 and signoff-top-3
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - routed top, lanes included, idle over full load 9.2% at SS (12.79 of 139.11 mW)
+   * - ``signoff-top-3``
+     - d4cdc11, on top-route-4
+     - sign-off, stopped
+     - slack passed (42 items)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - electrical found nothing under the two slew rows, which then failed as stale; stopped at 57 minutes
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,

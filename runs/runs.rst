@@ -310,6 +310,15 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - hold buffers 0.66% and 1.78%, SLVT 3.4% and 1.1%; core_clk mean 411.4 ps fails
+   * - ``layout-checks-3``
+     - on top-route-4 with the scan_in ECO (4f080bb)
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold buffers 1.81% (667 cells), SLVT 1.1%, 52.2%, channels 11.66 um; core_clk mean 411.4 ps fails
    * - ``scan-3``
      - on lane-route-4, top-route-4
      - own checks

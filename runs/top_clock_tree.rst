@@ -48,7 +48,7 @@ about four levels down, and the builder gives each its own five-level subtree ac
 die, so the registers behind them set the mean. Larger sink clusters (40 within 80 um) made
 it worse (430 ps). This miss is open.
 
-Second look (``top-cts-7`` to ``top-cts-12``)
+Second look (``top-cts-7`` to ``top-cts-13``)
 ---------------------------------------------
 
 On the top of commit ebfa36b (RTL d4cdc11), the tree stage was run again with one change at
@@ -92,6 +92,11 @@ spread over 490 um (x = 172 to 661 um), its subtree takes 225 ps, and its clock 
      - 416.4 ps at 100 um (depth 8 to 13), 420.4 ps at 130 um; 200 um as committed
      - about 20 ps, short of the 390 ps bound even before routing, which lowered the
        mean by about 20 ps in ``top-route-3``
+   * - 13
+     - leaf clusters up to 100 um across (``-sink_clustering_max_diameter 100``), since the
+       trunk's depth should follow the die's span over the leaf span
+     - 422.6 ps, depth 12 to 16
+     - no gain; ring_clk's tree went to 39 to 48 levels
    * - 12
      - the committed stage again
      - 439.7 ps

@@ -141,3 +141,9 @@ check-layout LEVEL=ddc_lane DB=build/ddc_lane/final/final.odb
 SPEF=build/ddc_lane/route/ddc_lane.spef``): hold buffers 534 cells, 0.66%; SLVT 3.4%;
 utilization 58.3%; lane_clk 550.2 to 568.2 ps (mean 558.7 ps, skew 17.9 ps); the capture
 group 849.8 to 854.5 ps against its schedule of 863.7 ps, 13.9 ps off at worst.
+
+The lane's GDS was merged again after ``signoff-lane-4`` (the same DEF, a new time stamp in the
+file), which the top's check of the lane's run compares by hash. The merge now writes no time
+stamps (e402595), and ``signoff-lane-5`` read the same ``lane-route-4`` with that GDS:
+**SIGNOFF PASS ddc_lane**, 27 checks passed, the same figures as ``signoff-lane-4`` (setup
++24.2 ps, hold +9.86 ps, 21.38 mW, IR drop 0.36%), in 10 minutes on twelve jobs.

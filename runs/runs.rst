@@ -283,6 +283,15 @@ threads gave the same routed DEF byte for byte.
      - 0
      - 0
      - SIGNOFF PASS, 27 checks; 21.38 mW, IR drop 0.36%
+   * - ``signoff-lane-5``
+     - d4cdc11, flow e402595
+     - sign-off
+     - +24.2 (SS)
+     - 0
+     - +9.86 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks, on the GDS merged without time stamps
    * - ``top-route-4``
      - d4cdc11, flow ebfa36b, ECO stage 51b4b39
      - routed, ECO

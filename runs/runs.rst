@@ -337,6 +337,15 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - scan shift of the routed lane, top and hierarchy: pass, 78,479 scan flops on 4 chains
+   * - ``scan-4``
+     - on lane-route-4, top-route-4 with the scan_in ECO
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan shift of the routed lane, top and hierarchy: pass, 78,479 scan flops on 4 chains
    * - ``power-2``
      - on signoff-lane-4 and signoff-top-3
      - own checks

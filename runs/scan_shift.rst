@@ -32,8 +32,12 @@ LANE_NETLIST=build/ddc_lane/route/ddc_lane.v TOP_NETLIST=build/fribourg_ddc/eco/
     scan_shift: PASS fribourg_ddc, 3887 scan flops on 4 chains
     scan_shift: PASS fribourg_ddc, 78479 scan flops on 4 chains
 
-The hierarchy took 19,884 shift cycles, built in 406 s and ran in 11.2 s. The figures
-below are those of ``scan-1``.
+The hierarchy took 19,884 shift cycles, built in 406 s and ran in 11.2 s.
+
+Run ``scan-4`` repeated them once the top's ECO stage had put hold buffers in front of lane
+0's scan inputs (4f080bb), with ``TOP_NETLIST=build/fribourg_ddc/eco/fribourg_ddc.v`` and
+``THREADS=3``: the same three PASS lines, 78,479 scan flops on 4 chains through all eight
+lanes, 19,884 shift cycles. The figures below are those of ``scan-1``.
 
 .. list-table::
    :header-rows: 1

@@ -285,3 +285,25 @@ to 588.3 ps) from the top pin, skew 17.5 ps; capture groups 876.0 to 883.5 ps ag
 893.3 ps; core_clk 3,732 sinks at 407.3 to 428.4 ps (mean 417.8 ps, outside 350 +- 40 ps);
 SRAM clock pins 317.4 to 344.4 ps against 337.8 ps; scan_clk 78,625 sinks at 726.2 to
 1,314.7 ps. Each session took 10 to 12 minutes.
+
+Routed levels with the scan_in ECO (flat-3)
+===========================================
+
+Run ``flat-3``: ``make flat-timing THREADS=2`` at 4f080bb, on sign-off's final netlists and
+extracted SPEFs of ``signoff-lane-5`` and ``signoff-top-5`` (layouts ``lane-route-4`` and
+``top-route-4`` with its ECO stage, RTL d4cdc11), copied to ``build/flat_inputs`` while the
+top's run went on and named by ``FLAT_LANE_NETLIST``, ``FLAT_TOP_NETLIST``,
+``FLAT_LANE_PARASITICS`` and ``FLAT_TOP_PARASITICS``. Every driver with a load is annotated
+and no endpoint is untimed. **flat_timing: PASS**::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS untimed    no RC    time  verdict
+    func   SS          24.20         0.00      26.80         0.00      0   0.000%   839 s  PASS
+    func   FF          40.93         0.00       9.86         0.00      0   0.000%   840 s  PASS
+    shift  SS        3475.04         0.00      14.05         0.00      0   0.000%   705 s  PASS
+    shift  FF        4246.30         0.00       9.86         0.00      0   0.000%   694 s  PASS
+
+The chains' entry into lane 0 now holds with +14.05 ps at SS and +26.09 ps at FF; the hops
+between lanes with +137.15 and +71.57 ps. The clock arrivals at SS are those of ``flat-2``:
+lane_clk_N means 585.9 to 588.3 ps from the top pin (skew 17.5 ps), core_clk mean 417.8 ps
+(outside 350 +- 40 ps, which the flat run prints and the layout check fails), scan_clk
+78,625 sinks at 726.2 to 1,314.7 ps.

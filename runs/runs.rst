@@ -364,6 +364,33 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - electrical found nothing under the two slew rows, which then failed as stale; stopped at 57 minutes
+   * - ``flat-2``
+     - d4cdc11, on signoff-lane-4 and signoff-top-4 (stopped)
+     - flat timing, OpenSTA
+     - +24.20 (func SS)
+     - 0
+     - -61.65 (shift SS)
+     - n/a
+     - n/a
+     - func passes; shift misses hold only at lane 0's scan inputs, which the ECO then mends
+   * - ``flat-3``
+     - d4cdc11, on signoff-lane-5 and signoff-top-5
+     - flat timing, OpenSTA
+     - +24.20 (func SS)
+     - 0
+     - +9.86 (FF)
+     - n/a
+     - n/a
+     - flat_timing: PASS in func and shift at SS and FF
+   * - ``signoff-top-4``
+     - d4cdc11, on top-route-4
+     - sign-off, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped after 47 minutes (all checks so far passed) to sign off the layout with the scan_in ECO instead
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,

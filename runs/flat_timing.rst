@@ -307,3 +307,13 @@ between lanes with +137.15 and +71.57 ps. The clock arrivals at SS are those of 
 lane_clk_N means 585.9 to 588.3 ps from the top pin (skew 17.5 ps), core_clk mean 417.8 ps
 (outside 350 +- 40 ps, which the flat run prints and the layout check fails), scan_clk
 78,625 sinks at 726.2 to 1,314.7 ps.
+
+The bad cases were run again in OpenSTA on the inputs of ``flat-3`` (``make flat-timing-bad
+THREADS=2`` with the same four settings) and each is rejected by the run's own verdict::
+
+    flat_timing rejects case tight_clock:
+        lane_clk_3 setup: WNS -769.97 ps, TNS -2354992.75 ps, 16371 endpoints
+    flat_timing rejects case missing_spef:
+        missing input build/flat/bad/missing/SS.spef
+    flat_timing rejects case wrong_spef:
+        28446 of 334005 drivers with loads have no parasitics (8.517%, bound 0.1%)

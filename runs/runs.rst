@@ -391,6 +391,15 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - stopped after 47 minutes (all checks so far passed) to sign off the layout with the scan_in ECO instead
+   * - ``signoff-top-5``
+     - d4cdc11, flow 4f080bb, on top-route-4 with its ECO stage
+     - sign-off
+     - +41.4 (FF)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL: ir (3.69% VDD, 3.41% VSS with one feed point per bump), constrained open (tool); 27 passed; 242.99 mW
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,

@@ -23,17 +23,17 @@ fribourg_ddc,bench_idle_from_ns,17218.1
 fribourg_ddc,bench_idle_to_ns,18270.9
 fribourg_ddc,bench_load_from_ns,6642.7
 fribourg_ddc,bench_load_to_ns,7804.4
-fribourg_ddc,cell_area_um2,3079.09
+fribourg_ddc,cell_area_um2,3089.36
 fribourg_ddc,core_area_um2,199985
 fribourg_ddc,die_area_um2,202226
 fribourg_ddc,excepted_endpoints,8481
 fribourg_ddc,exceptions,27
-fribourg_ddc,hold_slack_ns,0.010156
+fribourg_ddc,hold_slack_ns,0.01082
 fribourg_ddc,max_delays_ns,7.3448
 fribourg_ddc,multicycles,0
 fribourg_ddc,period_ns,0.8138
-fribourg_ddc,power_mw,243.412
-fribourg_ddc,setup_slack_ns,0.041332
+fribourg_ddc,power_mw,242.989
+fribourg_ddc,setup_slack_ns,0.041391
 fribourg_ddc,synth_cells,15352
 fribourg_ddc,timed_endpoints,18436
-fribourg_ddc,wire_length_um,373692
+fribourg_ddc,wire_length_um,372581

@@ -64,3 +64,68 @@ electrical check had read the list, so the run prints FAIL; with the rows its ve
 
 The static drop figure of this run feeds the grid over the top's pins: the plan's bump points
 were added to the configuration after the run had read it, and no run with them was made.
+
+Third pass (signoff-top-5)
+==========================
+
+The flow now repairs slew with scan_en free of case analysis (ebfa36b), and the top gains an ECO
+stage timed in shift mode with the lane's shift views, which puts 11 hold buffers in front of
+lane 0's scan inputs (4f080bb). Run ``signoff-top-5``: ``signoff run signoff/fribourg_ddc.toml
+-j 12 --record`` on that layout (``top-route-4`` with its ECO stage, RTL d4cdc11), with the lanes
+by the views and GDS of ``lane-route-4`` and the lane's passing run ``signoff-lane-5``, in 108
+minutes. Two earlier runs on the layout without the ECO were stopped: ``signoff-top-3`` once its
+electrical check had passed every pin and failed only on the two slew rows, then stale in the
+pending list, and ``signoff-top-4`` after 47 minutes, when flat timing had found the scan_in
+entry that the ECO now mends.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  mutants      3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        13 of 13 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.6901 % (at most 2.25), 25.8 mV at u_lane7 (736.344, 70.557)
+           fail drop/VSS: 3.4129 % (at most 2.25), 23.9 mV at u_lane1 (155.736, 70.173)
+   OPEN  constrained  17 of 19 items passed
+           fail input_delay/shift: 9 inputs have no set_input_delay [open: tool: ...]
+           fail clock/shift: 16 register clock pins have no clock [open: tool: ...]
+   PASS  routing      5 of 5 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF FAIL fribourg_ddc (not signed off): 27 passed; failed: ir; open: constrained;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Timing, worst slack over both modes (sign-off's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS
+     - +45.4 (func)
+     - +32.1
+   * - TT
+     - +135.4 (func)
+     - +19.5
+   * - FF
+     - +41.4 (func)
+     - +10.8
+
+Electrical passes on every pin: the worst slew at SS is 143.9 ps against 320 ps. The two
+constrained items in shift mode fail as before: they were tried again with this run and stay
+a fault of the command (pending, 'tool:'), with flat timing (``flat-3``, PASS) standing in.
+
+The static drop fails with the plan's bumps, each taken as one feed point on its M9 strap: 3.69%
+on VDD and 3.41% on VSS against 2.25%, worst inside lanes 7 and 1. A point crowds a bump's whole
+current into one spot of the 1.6 um M9 strap. The configuration now feeds each bump over a pad
+of 16 um along its strap (``flow/fribourg_ddc/bump_sources.py``; the plan gives no pad size).
+
+Other figures: 15,352 synthesized and 21,372 placed cells of the top's own, 291,371 cells over all
+levels, 52.2% utilization, 242.99 mW at TT (233.34 mW of it in the lanes and SRAMs), core_clk
+mean arrival 417.8 ps at SS, no DRC or router violation, 372,581 um of wire, 18,436 timed
+endpoints.

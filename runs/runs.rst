@@ -400,6 +400,15 @@ threads gave the same routed DEF byte for byte.
      - 0
      - 0
      - SIGNOFF FAIL: ir (3.69% VDD, 3.41% VSS with one feed point per bump), constrained open (tool); 27 passed; 242.99 mW
+   * - ``signoff-top-ir-1``
+     - d4cdc11, config e0c3b94, on the layout of signoff-top-5
+     - sign-off, ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bumps over 16 um pads: VDD 2.19% passes, VSS 2.47% fails against 2.25%
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,

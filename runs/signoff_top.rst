@@ -129,3 +129,13 @@ Other figures: 15,352 synthesized and 21,372 placed cells of the top's own, 291,
 levels, 52.2% utilization, 242.99 mW at TT (233.34 mW of it in the lanes and SRAMs), core_clk
 mean arrival 417.8 ps at SS, no DRC or router violation, 372,581 um of wire, 18,436 timed
 endpoints.
+
+Run ``signoff-top-ir-1``: ``signoff run signoff/fribourg_ddc.toml -j 12 --only ir`` at e0c3b94 on
+the same layout, with each bump fed over its 16 um pad, in 32 minutes (it runs the power check's
+workload first). SIGNOFF FAIL, as any partial run that fails::
+
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.4657 % (at most 2.25), 17.3 mV at u_lane1 (155.736, 70.173)
+
+VDD reads 2.19% (15.3 mV) and passes. VSS still misses and stands in ``signoff/pending``; the
+worst points lie inside the lanes, at the far end of the lane's M6 pins from the top's straps.

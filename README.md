@@ -22,8 +22,10 @@ pink, teal from west to east) in the north, and the word port (brown) along the 
 
 ## State
 
-The lane is signed off: **SIGNOFF PASS ddc_lane** (run signoff-lane-5). The top: <<TOP5_VERDICT>> (run
-signoff-top-5), with its open items listed below and in `signoff/pending`. Both levels are routed, merged to
+The lane is signed off: **SIGNOFF PASS ddc_lane** (run signoff-lane-5). The top is **not signed off**: **SIGNOFF FAIL fribourg_ddc**
+(run signoff-top-5), on the static drop from the plan's bumps, with constrained open on the command's shift-mode
+fault; 27 checks pass, among them slack, electrical, equivalence, LVS, DRC, routing and levels. The open items
+are listed below and in `signoff/pending`. Both levels are routed, merged to
 GDS and checked by the project's own scripts, and the whole hierarchy is timed flat.
 
 **RTL freeze** is declared at commit d4cdc11. Every layout and sign-off figure below comes from that RTL.
@@ -43,8 +45,8 @@ Figures come from the runs named in the last column, recorded in `runs/` with th
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane timing, func and shift, SS TT FF | met at 813.8 ps | setup WNS +24.2 ps (SS), hold +9.86 ps (FF) | signoff-lane-5 |
-| Top timing, func and shift, SS TT FF | met at 1017.2 ps | <<TOP5_TIMING>> | signoff-top-5 |
-| Flat timing across the hierarchy, func and shift, SS and FF | met | <<FLAT3>> | flat-3 |
+| Top timing, func and shift, SS TT FF | met at 1017.2 ps | setup WNS +41.4 ps (FF), hold +10.8 ps (FF); electrical passes | signoff-top-5 |
+| Flat timing across the hierarchy, func and shift, SS and FF | met | met: func setup +24.20 ps (SS), hold +9.86 ps (FF); shift hold +14.05 ps (SS) and +9.86 ps (FF), lane 0's scan inputs after the ECO; no endpoint untimed (OpenSTA) | flat-3 |
 | Lane throughput | one word per 40 lane cycles | 39.97 cycles per word | signoff-lane-5 |
 | Top throughput | one word per 4 core cycles | 4.00 cycles per word | signoff-top-5 |
 | Lane size | about 27,000 cells; TAPS 12 to 20 | 34,522 cells at TAPS = 12 | signoff-lane-5 |
@@ -59,9 +61,9 @@ Figures come from the runs named in the last column, recorded in `runs/` with th
 | Hold-buffer area | under 8% (lane), 10% (top) | 0.66%, 1.81% | layout-checks-2, layout-checks-3 |
 | SLVT share | at most 35% of cells | 3.4% (lane), 1.1% (top) | layout-checks-2, layout-checks-3 |
 | Idle over full-load power | at most 15% | routed top with its lanes 9.2% at SS; routed lane 6.1%; SRAMs left out, estimated at 5 mW each | power-2, power-1 |
-| Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.36%; top <<TOP5_IR>> from the plan's bumps on a 50 um grid | signoff-lane-5, signoff-top-5 |
+| Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.36%; top 3.69% (VDD) and 3.41% (VSS) with each bump as one feed point (**miss**); with each bump over a 16 um pad VDD 2.19% and VSS 2.47% (**miss**) | signoff-lane-5, signoff-top-5, signoff-top-ir-1 |
 | Equivalence | netlists equal to the RTL | sign-off's equivalence passes at both levels | signoff-lane-5, signoff-top-5 |
-| Bench mutants | 26 of 30 and 14 of 20 at each level | <<MUTANTS>> | signoff-lane-5, signoff-top-5 |
+| Bench mutants | 26 of 30 and 14 of 20 at each level | lane 28 of 30 and 19 of 20 (93.3%, 95%), top 26 of 30 and 18 of 20 (86.7%, 90%) caught | signoff-lane-5, signoff-top-5 |
 | Bench coverage | 90% of RTL lines and branches at each level | lane 100% and 99.8%, top 97.7% and 95.9% | coverage-2 |
 | Four-state reset check | no control output unknown after reset | pass at both levels; a lane with its port out of reset fails | checks-1 |
 | Scan shift | a pattern through every chain | pass on the routed lane, the routed top and the whole routed hierarchy: 4 chains, 78,479 scan flops through all eight lanes | scan-4 |
@@ -72,7 +74,40 @@ The runs are recorded in `runs/runs.rst`, each with its RTL commit.
 
 Each stands in `signoff/pending` where it has a key, with its figure.
 
-<<OPEN>>
+- core_clk insertion: mean 411.4 ps against the specification's 350 ps +- 40 ps (layout-checks-3; flat-3
+  reads 417.8 ps). The trunk after the clock mux has single-fanout stages that every register shares; seven
+  tree trials (top-cts-7 to 13) gave 416 to 449 ps at the tree stage and none was kept
+  (`runs/top_clock_tree.rst`).
+- The top's static drop from the plan's bumps: 3.69% on VDD and 3.41% on VSS against 2.25% (signoff-top-5),
+  with each bump taken as one feed point on its M9 strap, worst inside lanes 7 and 1. The configuration now
+  feeds each bump over a 16 um pad along its strap (`flow/fribourg_ddc/bump_sources.py`, an assumption: the
+  plan gives no pad size); with it, a run of the ir check alone on the same layout (signoff-top-ir-1) reads VDD 2.19% and
+  VSS 2.47% (17.3 mV inside lane 1): VSS still misses, and stands in `signoff/pending`. Wider M8 and M9 straps or
+  more bumps per rail are the next step.
+- constrained in the top's shift mode: tried again in signoff-top-5 and still a fault of the command (rows
+  'tool:' in `signoff/pending`): `[[macro]] lib` takes one Liberty view per corner for every mode, and the
+  lane's view is its func view, so the top's shift mode sees the lanes' lane_clk and ring_clk pins without a
+  clock. Flat timing in shift mode stands in and passes (flat-3).
+- The locked planned sizes are twice the specification's (row limits-planned-cells). The lane is 34,522 cells
+  against the plan's 27,000, and no TAPS in 12 to 20 comes near it.
+- Known weaknesses:
+  - The lane's equivalence reference runs with unknown values as don't-care; the two benches share about
+    125 lines of ring-controller code.
+  - Surviving mutants have no better test yet: lane 8 and 17 (all) and 92 (control), top 7, 10, 20 and 21
+    (all) and 91 and 97 (control), among them a clock gate's test enable and a reset bypass held at their
+    functional value, and two jitter-buffer column faults.
+  - The scan shift test is two-state and has no delays; shift timing rests on sign-off and flat timing.
+  - Flat timing counts the top's port budgets from the top's own flops, as the top's sign-off does, and
+    reads the kit's clock gates without their arc condition, which OpenSTA otherwise turns into unclocked
+    registers in shift mode (`runs/flat_timing.rst`). Both are the project's own reading, checked by the
+    bad cases only for the run as a whole.
+  - The router's timer, with its crosstalk delay, disagrees with OpenSTA by tens of ps on some paths: it
+    read -1.63 ps on a lane path that OpenSTA reads at +55.53 ps, and the ECO stage's own report reads the
+    top's scan_out and ring_out[2] output hold at FF down to -18.57 ps, where flat timing and sign-off pass.
+    The flow's repairs aim by that timer.
+  - The routed top's picture shows top-route-3; the layout of this pass was rebuilt with scan_en's buffer
+    tree sized and has the ECO's buffers, and the picture was not drawn again. It was drawn by
+    `flow/common/layout_picture.py` from the final GDS, with options that were not recorded.
 
 ## Use
 

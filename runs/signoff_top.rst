@@ -137,5 +137,6 @@ workload first). SIGNOFF FAIL, as any partial run that fails::
    FAIL  ir           1 of 2 items passed
            fail drop/VSS: 2.4657 % (at most 2.25), 17.3 mV at u_lane1 (155.736, 70.173)
 
-VDD reads 2.19% (15.3 mV) and passes. VSS still misses and stands in ``signoff/pending``; the
-worst points lie inside the lanes, at the far end of the lane's M6 pins from the top's straps.
+VDD reads 2.19% (15.3 mV) and passes. VSS still misses and stands in ``signoff/pending``; its
+worst point lies inside lane 1. Where the current crowds between the bumps and the lanes' pins
+was not traced in this pass.

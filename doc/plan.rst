@@ -693,8 +693,15 @@ um\ :sup:`2`, which a core of 676 x 216 um gives (52.0%). With a 2 um margin
 the outline is 680 x 220 um.
 
 With the measured lane and about 15,300 cells of the top's own, the placed top
-takes 762.9 x 254.9 um at 52.2% (run top-place-1). The figures below are the
-first estimate, from which the floorplan scripts take their structure.
+takes 762.9 x 254.9 um at 52.2% (run top-place-1). The width is then set by
+the row of lanes: a 1.08 um margin, a 15.12 um west band, eight lanes of 85.104
+um and seven channels of 11.664 um, rounded up to the 0.432 um site step, give
+780.192 um. The height is the core area that the cells, taps, SRAMs and lanes
+(103,424 um\ :sup:`2`) need at 52% over that width, plus the margins, rounded
+up to the 2.16 um row step: 259.2 um. The outline is frozen at 780.192 x 259.2
+um (202,226 um\ :sup:`2`), the layout of run signoff-top-5, and the floorplan
+script takes it as a fixed pair. The figures below are the first estimate, from
+which the floorplan scripts take their structure.
 
 - Width: a 16 um west strip, eight lanes of 70 um with seven channels of 12 um
   (644 um) and a 16 um east strip.
@@ -780,6 +787,10 @@ Size and TAPS
      - 27,000
    * - Top's own logic (specification, 8,000 bottom-up)
      - 12,000
+   * - Lane, planned after the first synthesis (TAPS = 12)
+     - 34,500
+   * - Top's own logic, planned after the first synthesis
+     - 15,400
 
 Eight lanes and the top make about 228,000 cells. TAPS moves the lane by about
 400 cells a tap and does not change throughput. It is planned at 16 and
@@ -794,7 +805,13 @@ near 27,000 and TAPS = 12, the nearest, is the default. Most of the excess is
 in units sized low above: the CIC (6,000 cells, with 2,080 comb delay
 registers at the lane rate), the timing loop with its two Gardner products
 (3,500), the register block with its ring settings and shadows (4,800) and
-four carriers of 4,400 each.
+four carriers of 4,400 each. The top's own logic came to about 15,400 cells,
+mostly load-enable muxes in front of the receiver, FIFO and read-mux registers.
+The planned sizes are therefore 34,500 cells a lane at TAPS = 12 and 15,400 for
+the top's own logic, which is what the layouts are judged against. Nothing is
+padded or left out to reach a size. The sign-off limits give 54,000 and 24,000
+cells as the base of the command's size check, and both levels sit at 0.64 of
+that figure.
 
 Reference model and vectors
 ===========================

@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "bench_cycles_per_word"
 max = 40.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 11214.0

@@ -2,9 +2,10 @@
 # The lanes stand in a row along the south edge, lane 0 west, with 11.664 um channels, the
 # widest whole number of 0.432 um steps within 12 um, so that every copy sits on the same
 # site and track grid. A band of rows runs under them for the SerDes pins' buffers, and
-# another west of lane 0 for the ring and scan ends. The height follows from the specification's
-# 52%, counting cells, taps, SRAMs and lanes over the core, until the outline is frozen.
-set outline {}
+# another west of lane 0 for the ring and scan ends. The outline is fixed from the top of RTL
+# d4cdc11 (run signoff-top-5), whose height came from the specification's 52% over cells, taps,
+# SRAMs and lanes. With the outline left empty, the height is derived again that way.
+set outline {780.192 259.2}
 set utilization 0.52
 set margin 1.08
 set channel 11.664

@@ -40,10 +40,8 @@ module lane_capture (
   generate
     for (position = 0; position < 46; position = position + 1) begin : shifter
       localparam integer COPY = (position < 12) ? 0 : ((position < 24) ? 1 : ((position < 35) ? 2 : 3));
-      localparam [5:0] BASE = position;
-      wire [5:0] index;
-      assign index                 = BASE + {2'd0, phase_select[4 * COPY +: 4]};
-      assign window_next[position] = span[index];
+      wire [15:0] choices = span[position +: 16];
+      assign window_next[position] = choices[phase_select[4 * COPY +: 4]];
     end
   endgenerate
 

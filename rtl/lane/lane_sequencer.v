@@ -152,16 +152,10 @@ module lane_sequencer (
       restart        <= 1'b1;
       restart_count  <= 3'd7;
     end else begin
-      if (resume) begin
-        idle_mode <= 1'b0;
-      end else if (enter) begin
-        idle_mode <= 1'b1;
-      end
-
-      if (resume) begin
-        front_enable <= 1'b1;
-      end else if (enter) begin
-        front_enable <= 1'b0;
+      // Both edges load under one condition, because an if-else chain reads as a select with an undefined default.
+      if (resume || enter) begin
+        idle_mode    <= !resume;
+        front_enable <= resume;
       end
 
       // The carrier gate stays open for two more word periods, until the MAC of the last word is done.

@@ -114,3 +114,71 @@ repair buffered it as a chain along the band, and the lanes' scan_clk pins sprea
 1,319 ps (``top-route-2``, router's extraction). A tree of equal depth to the eight lanes, with
 its buffers in the band of rows along the south edge, brought the spread to 87 ps at the tree
 stage and 135 ps after routing (``top-route-3``).
+
+The single-fanout stages
+========================
+
+The committed tree of ``top-route-4`` was traced again at its tree stage (placement estimate,
+SS). The buffers after the mux carry the tree builder's level names (``clkbuf_1_0_0`` to
+``clkbuf_8_*``), so the builder inserted every one of them. Two kinds stand in the trunk:
+
+- Stages of one branch stacked on one spot: ``clkbuf_4_1_0``, ``clkbuf_5_1_0``, ``clkbuf_6_1_0``
+  and ``clkbuf_7_2`` all stand at (403, 174) um and take the branch to the centre's registers
+  from 175 to 245 ps. These are the builder's balancing stages, which delay a near branch to the
+  far ones. They do not set the latency.
+- Stages that wander: the read gate, 22 um south of the mux, was reached through five buffers
+  that went 65 um west and back (224 ps at its clock pin).
+
+The far branches set the latency. Eight of them ran across the lanes to the first stages of the
+receivers' hold-off synchronizers (``u_receiver*/u_hold_sync/u_stage1``), which the placer had
+put at the ``lane_rst_n`` pins on the south edge (y = 4 um); their leaves came in at 338 to
+375 ps. Every other register was then padded to the read gate's subtree (896 registers over
+490 um, 215 ps below a gate at 224 ps), which gave 440 ps.
+
+Drawn trunk (``top-cts-14`` to ``top-cts-17``)
+=============================================
+
+The trunk is now drawn by ``flow/fribourg_ddc/trunk.tcl``: the mux under the pin with one root
+buffer, a binary tree of equal arms over the eight lane columns along the band above the SRAMs
+(BUFx16f in SLVT, a repeater every 100 um, double width and spacing), a tap at each group of
+registers (a column's receivers, the centre's jitter buffer, read scheduler and register block),
+and the builder's leaf trees under the taps only. Each tap is then padded to the latest. The
+hold-off synchronizers' first stages stand by their second stages. Each trial was routed and
+judged by the layout checks (router's extraction, SS). The placed top is that of the new power
+grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 26 26
+
+   * - Run
+     - Change
+     - Routed core_clk
+     - Seen
+   * - 14
+     - trunk as above, the read gate with a trunk of its own of the same shape
+     - mean 390.9 ps, skew 49.5 ps; SRAM pins 39.6 ps off
+     - the read path came in a gate's delay after the columns, and every tap was padded to it;
+       the SRAM gates, hung on a node's net, saw 100 ps of slew
+   * - 15
+     - the read gate copied for each pair level of the read mux, each copy hung on the
+       spine's lowest node like a column's tap; the gates that the trunk drives sized as the
+       builder sized them (a single-drive gate on an SRAM pin gave 388 ps of slew)
+     - mean 450.0 ps, skew 164.3 ps
+     - 395 ps at the tree stage, but the route stage's repair took the long arms for signal
+       nets and strung BUFx2 cells along them (192 ps over one 96 um arm)
+   * - 16
+     - trunk cells and nets kept from later repair; each SRAM gate on its own arm and buffer
+     - mean 354.1 ps, skew 62.7 ps; SRAM pins 28.0 ps off
+     - met, except the SRAM schedule: routing brought the SRAM pins 15 ps nearer the mean
+       than the placement estimate did
+   * - 17
+     - SRAM pins aimed 12 ps after their schedule at the tree stage
+     - mean 353.9 ps, 315.6 to 379.2 ps, skew 63.5 ps; SRAM pins within 15.8 ps
+     - met; hold buffers 1.17% of the top's cell area; setup +40.9 ps, hold +10.4 ps at the
+       route stage
+
+The tree stage reads 382 ps where routing gives 354 ps, because the trunk's wide wires extract
+at less resistance than the placement estimate takes. The scan_clk spread at the lanes' pins
+rose from 51.5 to 128.1 ps in ``top-cts-17``; flat timing in shift mode judges what that does
+to the hops between lanes.

@@ -64,9 +64,21 @@ if {[llength $root_cells]} {
   detailed_placement
 }
 
+# TRUNK
+# A level may draw its own trunk. Its script then names the nets that the tree builder builds
+# leaf trees on, and may give a proc that balances its taps once they stand.
+set tree_nets {}
+set climb_stops {}
+if {[info exists clock_trunk]} {
+  source $flow_dir/$design/$clock_trunk
+}
+
 # TREE
 foreach {pattern latency} $tree_pin_latencies {
   set_clock_latency $latency [get_pins $pattern]
+}
+if {[llength $tree_nets]} {
+  lappend clock_tree_options -clk_nets $tree_nets
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -apply_ndr $clock_ndr {*}$clock_tree_options
@@ -79,6 +91,9 @@ foreach {pattern latency} $tree_pin_latencies {
   unset_clock_latency [get_pins $pattern]
 }
 set ::clock_tree_built 1
+if {[llength [info procs trunk_balance]]} {
+  trunk_balance
+}
 set tree_mean [mean_clock_arrival $clock_name]
 puts [format "cts: %s tree mean %.1f ps" $clock_name $tree_mean]
 
@@ -163,6 +178,12 @@ proc climb_one_level {hook} {
   if {$buffer eq "" || ![string match "BUF*" [[$buffer getMaster] getName]]} {
     return 0
   }
+  # A level's own trunk is not climbed: a member there would load it with a far wire.
+  foreach pattern $::climb_stops {
+    if {[string match $pattern [$buffer getName]]} {
+      return 0
+    }
+  }
   set parent ""
   foreach pin [$buffer getITerms] {
     if {[$pin isInputSignal]} {
@@ -185,8 +206,11 @@ proc climb_one_level {hook} {
   return 1
 }
 
+if {![info exists early_aim]} {
+  set early_aim 0
+}
 foreach {pattern offset} $early_groups {
-  set target [expr {$schedule_mean + $offset}]
+  set target [expr {$schedule_mean + $offset + $early_aim}]
   set member 0
   foreach pin [get_pins $pattern] {
     incr member
@@ -204,7 +228,19 @@ foreach {pattern offset} $early_groups {
       set driver [tree_driver $hook]
       puts [format "cts: early member %s at %.1f ps, fed by %s (%s)" $pin [pin_arrival $pin] \
         [$driver getName] [[$driver getMaster] getName]]
+      # A net higher up can lie so far off that its wire makes the member later; it then goes
+      # back down, unless its old net had no other load and is gone.
+      set before [pin_arrival $pin]
+      set old_net [[[ord::get_db_block] findITerm $hook] getNet]
+      set shared [expr {[llength [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 0]] > 1}]
       if {![climb_one_level $hook]} {
+        break
+      }
+      if {$shared && [pin_arrival $pin] > $before} {
+        set iterm [[ord::get_db_block] findITerm $hook]
+        $iterm disconnect
+        $iterm connect $old_net
+        estimate_parasitics -placement
         break
       }
       incr levels
@@ -325,6 +361,9 @@ foreach port $balanced_ports {
 # The delay stages are kept out of repair, which would take them for slow buffers.
 foreach buffer $delay_buffers {
   set_dont_touch $buffer
+}
+if {[llength [info procs trunk_protect]]} {
+  trunk_protect
 }
 
 # CONSTRAINTS AFTER THE TREE

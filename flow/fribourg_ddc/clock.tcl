@@ -7,9 +7,12 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 80
 set clock_ndr none
-# The tree builder makes the SRAM clock pins' schedule as skew.
-set clock_tree_options {-latency_as_skew}
-set tree_pin_latencies {u_jitter_buffer/u_sram*/u_macro/clk -80}
+set clock_tree_options {}
+set tree_pin_latencies {}
+
+# TRUNK
+# core_clk's trunk is drawn by its own script, and the builder makes only the leaf trees.
+set clock_trunk trunk.tcl
 
 # ROOT CELLS
 # The core_clk mux stands under its pin at the north centre. Each SRAM's gate stands in the
@@ -41,6 +44,10 @@ set root_delay_target 350
 # The SRAM clock pins come from the committed schedule. Each is fed through its gate from higher
 # up the tree and padded with these buffers.
 set late_buffer BUFx4_ASAP7_75t_L
+# The SRAM pins are aimed 12 ps after their schedule here, because routing brought them 15 ps
+# nearer to the registers' mean than the placement estimate did: their arms are wide trunk
+# wire, while the registers sit behind the builder's leaf trees (run top-cts-16).
+set early_aim 12
 
 # BALANCED NETS
 # scan_clk is no clock in the functional constraints that the tree builder reads, so it gets a

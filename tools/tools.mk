@@ -190,9 +190,10 @@ $(BUILD)/%/route/inputs.md5: $(BUILD)/%/cts/cts.log FORCE
 $(BUILD)/%/route/route.log: $(BUILD)/%/route/inputs.md5
 	$(call layout_stage,$*,route)
 
-# ECO on the routed database, with the level's ECO settings and the views that they name.
+# ECO on the routed database, with the level's ECO settings and the views that they name. The
+# stamp also covers the Makefile's targets step (its inputs and ECO_TARGETS_SETTINGS).
 $(BUILD)/%/eco/inputs.md5: $(BUILD)/%/route/route.log FORCE
-	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,eco,eco) $($(*)_ECO_INPUTS) $(call asap7_libs,FF),$(call layout_command,$*,eco) $(LAYOUT_VERSION))
+	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,eco,eco) $($(*)_ECO_INPUTS) $(call asap7_libs,FF),$(call layout_command,$*,eco) $(LAYOUT_VERSION) $(ECO_TARGETS_SETTINGS))
 
 $(BUILD)/%/eco/eco.log: $(BUILD)/%/eco/inputs.md5
 	$(call layout_stage,$*,eco)

@@ -30,9 +30,38 @@ fribourg_ddc_LAYOUT_ENV    := LANE_VIEWS=$(LANE_VIEWS)
 fribourg_ddc_LAYOUT_INPUTS := $(LANE_VIEWS)/ddc_lane.lef $(LANE_VIEWS)/ddc_lane_SS.lib
 $(BUILD)/fribourg_ddc/floorplan/inputs.md5: $(LANE_VIEWS)/views.log
 
+# ECO
+# Each level's ECO mends the endpoints that OpenSTA, sign-off's timer, reads under the ECO's hold
+# margin on the routed netlist and the route stage's SPEF, because the router's own timer adds a
+# crosstalk delay that sign-off does not count. The targets step shares the ECO's stamp. Its
+# corners run side by side, one session each, and the last to end writes eco/targets.tsv.
+ECO_CORNERS          := SS FF
+ECO_TARGETS_SETTINGS  = $(STA) $(shell $(STA) -version) $(ECO_CORNERS)
+eco_targets_inputs    = flow/common/eco_targets.tcl $(BUILD)/$(1)/route/$(1).v
+ddc_lane_ECO_INPUTS  := $(call eco_targets_inputs,ddc_lane)
+
 # The top's ECO is timed in shift mode with the lane's shift views.
-fribourg_ddc_ECO_INPUTS := $(LANE_VIEWS)/ddc_lane_shift_SS.lib $(LANE_VIEWS)/ddc_lane_shift_FF.lib
+fribourg_ddc_ECO_INPUTS := constraints/fribourg_ddc.shift.sdc $(LANE_VIEWS)/ddc_lane_shift_SS.lib \
+  $(LANE_VIEWS)/ddc_lane_shift_FF.lib $(ASAP7_LIB)/fakeram_256x128.lib $(call eco_targets_inputs,fribourg_ddc)
 $(BUILD)/fribourg_ddc/eco/inputs.md5: $(LANE_VIEWS)/views.log
+
+$(BUILD)/%/eco/targets.tsv: $(BUILD)/%/eco/inputs.md5
+	@echo "ECO targets of $* in $(@D)"
+	@rm -rf $@ $@.* $(@D)/targets && mkdir -p $(@D)/targets
+	@sessions=""; for corner in $(ECO_CORNERS); do \
+	  DESIGN=$* BUILD=$(BUILD) CORNER=$$corner $($*_LAYOUT_ENV) $(STA) -no_init -exit flow/common/eco_targets.tcl \
+	    > $(@D)/targets/$$corner.log 2>&1 & sessions="$$sessions $$!"; \
+	done; failed=0; for session in $$sessions; do wait $$session || failed=1; done; \
+	if test $$failed -ne 0 || ! test -f $@; then \
+	  for corner in $(ECO_CORNERS); do grep -h 'eco_targets' $(@D)/targets/$$corner.log || tail -n 5 $(@D)/targets/$$corner.log; done >&2; \
+	  echo "ECO targets of $* failed: $(@D)/targets" >&2; rm -f $@; exit 1; fi
+	@grep -h '^eco_targets: $*:' $(@D)/targets/*.log
+
+$(foreach level,ddc_lane fribourg_ddc,$(BUILD)/$(level)/eco/eco.log): %/eco.log: %/targets.tsv
+
+# The lane's stamp is named, so that make does not take it for an intermediate file and redo
+# the stage on every run.
+$(BUILD)/ddc_lane/eco/inputs.md5:
 
 # FINAL
 # The last routed database of each level (the ECO's where one has run) is written as final.def and
@@ -92,7 +121,7 @@ floorplan_check = DESIGN=$(1) DEF=$(2) LANE_VIEWS=$(LANE_VIEWS) \
 
 # TARGETS
 .PHONY: synth-lane synth-top equiv-lane equiv-top models test bench cases cases-check
-.PHONY: cts-top route-lane route-top eco-top final-lane final-top
+.PHONY: cts-top route-lane route-top eco-lane eco-top final-lane final-top
 .PHONY: place-lane place-top cts-lane views-lane equiv-lane-placed early-lane early-top signoff picture
 .PHONY: check-floorplan check-floorplan-bad check-reset-x check-scan ci-flow coverage
 
@@ -108,6 +137,7 @@ cts-lane: $(BUILD)/ddc_lane/cts/cts.log
 cts-top: $(BUILD)/fribourg_ddc/cts/cts.log
 route-lane: $(BUILD)/ddc_lane/route/route.log
 route-top: $(BUILD)/fribourg_ddc/route/route.log
+eco-lane: $(BUILD)/ddc_lane/eco/eco.log
 eco-top: $(BUILD)/fribourg_ddc/eco/eco.log
 views-lane: $(LANE_VIEWS)/views.log
 equiv-lane-placed: $(BUILD)/ddc_lane/equiv_place/pass
@@ -576,3 +606,5 @@ picture: $(BUILD)/ddc_lane/place/place.log
 	@mkdir -p runs/images
 	$(PYTHON_EXE) flow/common/unit_picture.py --def $(BUILD)/ddc_lane/place/ddc_lane.def \
 	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) --units $(LANE_UNITS) --png runs/images/ddc_lane_place.png
+
+include tools/handoff.mk

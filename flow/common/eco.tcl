@@ -55,6 +55,53 @@ foreach pattern $eco_frozen {
   }
 }
 
+# TARGETS
+# The endpoints to mend and their slacks come from sign-off's timer (eco_targets.tcl), because
+# the router's own timer reads hold tens of ps apart from it. Each target needs hold added at
+# each corner up to the margin, as the router measures the change, and keeps setup above its
+# margin by sign-off's setup slack less the delay that the router adds.
+set targets_file $design_dir/eco/targets.tsv
+if {![file readable $targets_file]} {
+  error "eco: missing $targets_file"
+}
+set handle [open $targets_file]
+set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^#|^\s*$}]
+close $handle
+set columns [split [lindex $lines 0] \t]
+foreach corner $eco_corners {
+  foreach side {hold setup} {
+    if {"${side}_$corner" ni $columns} {
+      error "eco: $targets_file has no column ${side}_$corner"
+    }
+  }
+}
+set reachable {}
+foreach pattern $eco_endpoints {
+  foreach pin [get_pins -quiet -hierarchical $pattern] {
+    dict set reachable [string map [list "\\/" /] [get_full_name $pin]] $pin
+  }
+}
+set targets {}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line \t]
+  if {[llength $fields] != [llength $columns]} {
+    error "eco: unparsed line in $targets_file: $line"
+  }
+  set row {}
+  foreach column $columns field $fields {
+    if {$column ne "pin" && $field ne "-" && ![string is double -strict $field]} {
+      error "eco: unparsed line in $targets_file: $line"
+    }
+    dict set row $column $field
+  }
+  set name [dict get $row pin]
+  if {![dict exists $reachable $name]} {
+    error "eco: target $name matches none of the endpoint patterns [join $eco_endpoints {, }]"
+  }
+  lappend targets [dict get $reachable $name] $row
+}
+puts "eco: [expr {[llength $targets] / 2}] targets from $targets_file"
+
 # Nets on the endpoints' paths before the repair, to compare with after it.
 proc net_drivers {} {
   set drivers {}
@@ -72,8 +119,8 @@ proc net_drivers {} {
 set before [net_drivers]
 
 # REPAIR
-# Hold is mended by buffers in front of the listed endpoints alone, one at a time, while setup
-# keeps its margin, and the rest of the design stays as routed.
+# Hold is mended by buffers in front of the targets alone, one at a time, and the rest of the
+# design stays as routed.
 remove_fillers
 # Only cells that the repair adds or resizes may move.
 set standing {}
@@ -83,27 +130,73 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The endpoints' worst hold before the repair, at each corner.
-foreach corner $eco_corners {
-  foreach pattern $eco_endpoints {
-    report_checks -path_delay min -corner $corner -to [get_pins -quiet -hierarchical $pattern] \
-      -group_path_count 3 -format end
+# The router's slack at a pin at each corner, in corner order.
+proc corner_slacks {pin side} {
+  lmap corner $::eco_corners {
+    set worst ""
+    foreach end [find_timing_paths -to $pin -path_delay $side -corner $corner] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "eco: the router times no [expr {$side eq "min" ? "hold" : "setup"}] path to [get_full_name $pin] at $corner"
+    }
+    set worst
   }
 }
+
 global_route -start_incremental
 set added 0
-foreach pattern $eco_endpoints {
-  foreach pin [get_pins -quiet -hierarchical $pattern] {
-    set stages 0
-    while {[get_property $pin slack_min] < $eco_hold_margin && $stages < $eco_hold_stages_max} {
-      set buffer [insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin \
-        -buffer_name eco_hold -net_name eco_hold_net]
-      if {[get_property $pin slack_max] < $eco_setup_margin} {
-        remove_buffers $buffer
-        break
+foreach {pin row} $targets {
+  set name [dict get $row pin]
+  set need {}
+  set setup_room {}
+  foreach corner $eco_corners {
+    set hold [dict get $row hold_$corner]
+    lappend need [expr {$hold eq "-" ? 0 : $eco_hold_margin - $hold}]
+    set setup [dict get $row setup_$corner]
+    lappend setup_room [expr {$setup eq "-" ? "" : $setup - $eco_setup_margin}]
+  }
+  set hold_start [corner_slacks $pin min]
+  set setup_start [corner_slacks $pin max]
+  set gain [lmap corner $eco_corners { expr 0.0 }]
+  set stages 0
+  set limit {}
+  while {$stages < $eco_hold_stages_max} {
+    set short 0
+    foreach wanted $need got $gain {
+      if {$got < $wanted} {
+        set short 1
       }
-      incr stages
-      incr added
+    }
+    if {!$short} break
+    set buffer [insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    set loss [lmap start $setup_start now [corner_slacks $pin max] { expr {$start - $now} }]
+    foreach corner $eco_corners room $setup_room lost $loss {
+      if {$room ne "" && $lost > $room} {
+        lappend limit $corner
+      }
+    }
+    if {[llength $limit]} {
+      remove_buffers $buffer
+      break
+    }
+    set gain [lmap start $hold_start now [corner_slacks $pin min] { expr {$now - $start} }]
+    incr stages
+    incr added
+  }
+  set figures {}
+  foreach corner $eco_corners start $hold_start wanted $need got $gain {
+    lappend figures [format "%s hold %s (router %.2f), added %.2f, needed %.2f" $corner \
+      [dict get $row hold_$corner] $start $got [expr {max($wanted, 0)}]]
+  }
+  puts "eco: $name: buffers $stages; [join $figures {; }][expr {[llength $limit] ? "; stopped by setup at [join $limit {, }]" : ""}]"
+  foreach wanted $need got $gain corner $eco_corners {
+    if {$got < $wanted} {
+      puts [format "eco: %s stays %.2f ps short of the hold margin at %s" $name [expr {$wanted - $got}] $corner]
     }
   }
 }

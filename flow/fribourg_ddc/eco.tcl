@@ -16,9 +16,9 @@ set eco_macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x
 # segment ends, and on the first lane's scan inputs, where the chains enter from the top's
 # scan_in ports. The scan_in ports' budgets count from the mean scan_clk arrival at the top's
 # own flops, and lane 0's chain heads are clocked later than that: flat timing read their hold
-# at -61.65 ps at SS and -9.14 ps at FF (flat-2), and this stage, with the lane's shift views,
-# at -59.61 ps at SS. Buffers go in front of the lane pins; the lanes themselves are not
-# touched.
+# at -61.65 ps at SS and -9.14 ps at FF (flat-2), and this stage's targets, with the lane's
+# shift views, at -61.97 ps at SS and -5.07 ps at FF (eco-2). Buffers go in front of the lane
+# pins; the lanes themselves are not touched.
 set eco_endpoints {
   */SI
   u_lane0/scan_in*

@@ -608,3 +608,4 @@ picture: $(BUILD)/ddc_lane/place/place.log
 	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) --units $(LANE_UNITS) --png runs/images/ddc_lane_place.png
 
 include tools/handoff.mk
+include flow/pictures.mk

@@ -10,8 +10,6 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECKED := $(HANDOFF)/readback
 HANDOFF_BAD     := $(HANDOFF)/bad
 
-# The lane's views rule writes the shift mode at every corner, because the hand-off carries all six.
-VIEW_SHIFT_CORNERS := $(VIEW_CORNERS)
 
 # $(call handoff_libs,level)
 handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_shift_$(corner).lib)

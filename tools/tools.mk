@@ -199,10 +199,10 @@ $(BUILD)/%/eco/eco.log: $(BUILD)/%/eco/inputs.md5
 	$(call layout_stage,$*,eco)
 
 # Views of a routed partition for the level above: Liberty at each corner, each in a session
-# of its own, and the abstract with the slow one. The shift mode's views, at SS and FF, serve
-# the level above in its ECO stage only.
+# of its own, and the abstract with the slow one. The shift mode's views serve the level above
+# in its ECO stage, and the hand-off carries them at every corner.
 VIEW_CORNERS       := SS TT FF
-VIEW_SHIFT_CORNERS := SS FF
+VIEW_SHIFT_CORNERS := SS TT FF
 
 $(BUILD)/%/views/inputs.md5: $(BUILD)/%/route/route.log FORCE
 	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,views) constraints/$*.shift.sdc $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) shift $(VIEW_SHIFT_CORNERS) $(LAYOUT_VERSION))

@@ -823,9 +823,6 @@ Every row of ``signoff/pending``:
 Hand-off views
 ==============
 
-.. The list below is written ahead of the make handoff target. Check names,
-   folders and contents against it.
-
 ``make handoff`` writes the views of each level to ``build/handoff/ddc_lane/``
 and ``build/handoff/fribourg_ddc/``. Each view is written from the final
 database of its level, which for the top is the one after its ECO stage.
@@ -849,9 +846,21 @@ database of its level, which for the top is the one after its ECO stage.
    * - Verilog
      - the routed netlist, without tap and fill cells
    * - SPEF
-     - one per corner (SS, TT, FF)
+     - one per corner (SS, TT, FF). The kit gives one set of extraction
+       rules, so the three files are the same extraction. The top's is
+       extracted again from its ECO database, because the route stage's file
+       misses the ECO's nets.
    * - SDC
-     - one per mode (func, shift)
+     - one per mode (func, shift). Both source the sign-off command's helper
+       for ``at_mean_arrival`` (see Known limits).
+
+``make handoff`` then reads every view back: OpenSTA links each netlist with
+the kit's, the SRAM's and the lane's Liberty and must find every driver with
+loads annotated at every corner; KLayout must find each GDS's top cell at its
+LEF's size with every LEF pin's shape and label in it; and the two levels' pin
+orders must agree with each other and with the Edge pin orders tables.
+``make handoff-bad`` shows each of these checks rejecting a damaged copy
+(``runs/handoff.rst``).
 
 Other hand-off items stand in the repository: the skew schedule
 (``flow/clock_schedule.tsv``), the flat additions to the top's func SDC
@@ -860,7 +869,9 @@ pin orders).
 
 ::
 
-    make handoff THREADS=8      # the views above, both levels
+    make handoff THREADS=8      # the views above, both levels, read back
+    make handoff-bad            # the read-back's bad cases
+    make pin-order              # the Edge pin orders tables again after a new layout
     make final-top THREADS=8    # both levels to routed GDS (final-lane: the lane alone)
     make signoff                # whole sign-off of both levels, lane first
     make flat-timing            # both levels timed as one design, SS and FF

@@ -733,6 +733,26 @@ and the top 2.25%, from the bumps to the lane pins, SRAMs and top cells. Each
 SRAM is taken at
 5 mW at full load. Figures that rest on this SRAM model are estimates.
 
+We take each bump as a 16 um pad, since the plan gives no pad size and a flip
+chip's bump pads are of that order. A single feed point a bump crowds the
+bump's whole current into one spot of the thin M9 strap and overstates the
+drop: the top read 3.41% on VSS that way and 2.47% with the pad
+(signoff-top-5, signoff-top-ir-1). The rails' sites stand 25 um apart in y and
+12.5 um apart in x, each over a pair of its rail's M9 straps, and the pad feeds
+both straps of the pair at five points each (``flow/fribourg_ddc/bump_sources.py``).
+
+M8 and M9 carry no signals at the top, so they take straps of 2 um, the
+widest that the deck allows: on M8 a VDD and a VSS strap every 12.5 um, on M9
+two straps of each rail in every 25 um, 6 um apart, so that both lie under one
+pad. With single 1.6 um straps every 25 um, most of the drop built up in M9
+next to the feed; with the pairs the top reads 1.17% on VDD and 1.16% on VSS
+(run top-ir-2). M7 (0.544 um at 10.8 um) and the M6 to M7 vias onto the lanes'
+pins are as before.
+
+The top's analysis stops at the lanes' pins. Each lane enters it as one load
+with its sign-off power, fed through its M6 pin shapes from the top's M7; the
+lane's own grid is judged in the lane's run, against its 0.75%.
+
 Implementation targets
 ======================
 

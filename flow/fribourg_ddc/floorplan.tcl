@@ -128,6 +128,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # M8 and M9 straps under the bumps at a 50 um pitch per rail. The lanes join from M7 onto their
 # M6 pins, the SRAMs from M5 onto their M4 pins. The via pitches keep the deck's cut spacing
 # above M6.
+# M8 and M9 carry no signals here, so they take as much supply metal as the deck allows: straps
+# of 2 um, its widest. Each rail has two M9 straps 6 um apart in every 25 um, so that both
+# lie under one bump's 16 um pad, which feeds them together. With a single 1.6 um
+# strap a rail, the drop read 2.47% on VSS (signoff-top-ir-1), and a feed point a bump in
+# place of the pad read 3.41%, so most of the drop built up in the thin M9 next to the feed.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -138,8 +143,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 25 -offset 5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 25 -offset 5
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5
+foreach {net offset} {VSS 4 VSS 10 VDD 16.5 VDD 22.5} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 25 -offset $offset -nets $net
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -182,3 +182,30 @@ The tree stage reads 382 ps where routing gives 354 ps, because the trunk's wide
 at less resistance than the placement estimate takes. The scan_clk spread at the lanes' pins
 rose from 51.5 to 128.1 ps in ``top-cts-17``; flat timing in shift mode judges what that does
 to the hops between lanes.
+
+scan_clk after the trunk (``top-cts-18``)
+-----------------------------------------
+
+The review of the trunk (design review, core_clk trunk) traced the 128 ps spread of scan_clk at
+the lanes' pins in ``top-cts-17`` to repair: the balanced tree's buffers were kept from repair
+but its nets were not, so the tree stage's setup repair and the route stage's slew and length
+repair buffered the branches unevenly (four buffers on the west side, two or three on the
+east), and five more stood in front of the core clock mux's scan input. The balanced tree now
+splits down to single pins, puts repeaters every 100 um along each arm, gives the muxes' scan
+inputs a branch of their own from the port buffer, and keeps every net of the tree from repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - scan_clk at the lane pins
+     - core_clk
+     - Route stage
+   * - ``top-cts-17``
+     - 643.6 to 771.7 ps, spread 128.1 ps
+     - mean 353.9 ps, skew 63.5 ps
+     - setup +40.9 ps, hold +10.4 ps
+   * - ``top-cts-18``
+     - 444.8 to 461.6 ps, spread 16.8 ps
+     - mean 354.1 ps, skew 63.5 ps
+     - setup +42.1 ps, hold +13.2 ps

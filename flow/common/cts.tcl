@@ -273,9 +273,13 @@ foreach {pattern offset} $early_groups {
 # A port net that reaches clock pins of several blocks but is no clock in this mode (scan_clk at
 # the top) gets a tree of equal depth to the blocks: its old buffers go, a buffer stands by the
 # port, a root buffer below the centre of the blocks' pins, and each group of pins is split in
-# two by position, with a buffer below the centre of each half, down to pairs. The buffers stand
-# in the band of rows along the south edge, because over a block they would be moved off it
-# by uneven distances. Its other loads hang on the root.
+# two by position, with a buffer below the centre of each half, down to single pins. The buffers
+# stand in the band of rows along the south edge, because over a block they would be moved off
+# it by uneven distances. Its other loads get a branch of their own from the port buffer. Every
+# arm longer than the span gets repeaters at equal steps along its path, down and then across,
+# and the tree's nets are kept from repair: repair had buffered the branches by their slew and
+# length, one more here than there, and spread the lanes' scan_clk pins over 128 ps
+# (runs/top_clock_tree.rst).
 proc centre {pins} {
   set x 0.0
   set y 0.0
@@ -288,8 +292,40 @@ proc centre {pins} {
   list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
 }
 
-proc split_group {pins name} {
-  if {[llength $pins] <= 2} {
+# Puts repeaters in front of a load pin on the way from a parent's place to the load's, first
+# along y from the parent, then along x, and returns the pin that the parent now drives.
+proc arm_repeaters {load from to name} {
+  lassign $from px py
+  lassign $to cx cy
+  set vertical [expr {abs($cy - $py)}]
+  set length [expr {$vertical + abs($cx - $px)}]
+  set steps [expr {int(ceil($length / $::balanced_span)) - 1}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$length * (1.0 - double($step) / ($steps + 1))}]
+    if {$along <= $vertical} {
+      set location [list $px [expr {$py + ($cy - $py) * $along / $vertical}]]
+    } else {
+      set location [list [expr {$px + ($cx - $px) * ($along - $vertical) / ($length - $vertical)}] $cy]
+    }
+    set repeater [insert_buffer -buffer_cell $::balanced_buffer -load_pins [get_pins $load] -location $location \
+      -buffer_name ${name}_$step -net_name ${name}_${step}_net]
+    lappend ::delay_buffers $repeater
+    lappend ::balanced_cells [get_full_name $repeater]
+    set load [get_full_name $repeater]/A
+  }
+  return $load
+}
+
+proc add_balanced {pins location name} {
+  set buffer [insert_buffer -buffer_cell $::balanced_buffer -load_pins [get_pins $pins] -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  lappend ::delay_buffers $buffer
+  lappend ::balanced_cells [get_full_name $buffer]
+  return [get_full_name $buffer]
+}
+
+proc split_group {pins name location} {
+  if {[llength $pins] <= 1} {
     return
   }
   set keyed [lsort -real -index 0 [lmap pin $pins {list [lindex [centre [list $pin]] 0] $pin}]]
@@ -297,14 +333,16 @@ proc split_group {pins name} {
   set index 0
   foreach part [list [lrange $keyed 0 $half-1] [lrange $keyed $half end]] {
     set members [lmap item $part {lindex $item 1}]
-    lappend ::delay_buffers [insert_buffer -buffer_cell $::balanced_buffer -load_pins [get_pins $members] \
-      -location [list [lindex [centre $members] 0] $::balanced_row] -buffer_name ${name}_$index \
-      -net_name ${name}_${index}_net]
-    split_group $members ${name}_$index
+    set place [list [lindex [centre $members] 0] $::balanced_row]
+    set buffer [add_balanced $members $place ${name}_$index]
+    arm_repeaters $buffer/A $location $place ${name}_${index}_arm
+    split_group $members ${name}_$index $place
     incr index
   }
 }
 
+set balanced_span 100
+set balanced_cells {}
 foreach port $balanced_ports {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
@@ -348,14 +386,19 @@ foreach port $balanced_ports {
   set core [$block getCoreArea]
   set port_location [list [expr {max([$box xMin], [$core xMin]) / double($scale)}] \
     [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($scale)}]]
-  lappend ::delay_buffers [insert_buffer -buffer_cell $balanced_buffer -load_pins [get_pins [concat $blocks $others]] \
-    -location $port_location -buffer_name ${port}_port -net_name ${port}_port_net]
   set ::balanced_row [expr {[$core yMin] / double($scale) + 1.0}]
-  lappend ::delay_buffers [insert_buffer -buffer_cell $balanced_buffer -load_pins [get_pins [concat $blocks $others]] \
-    -location [list [lindex [centre $blocks] 0] $::balanced_row] -buffer_name ${port}_root -net_name ${port}_root_net]
-  split_group $blocks ${port}_tree
+  set root_location [list [lindex [centre $blocks] 0] $::balanced_row]
+  add_balanced [concat $blocks $others] $port_location ${port}_port
+  set root [add_balanced $blocks $root_location ${port}_root]
+  arm_repeaters $root/A $port_location $root_location ${port}_root_arm
+  split_group $blocks ${port}_tree $root_location
+  if {[llength $others]} {
+    set others_location [centre $others]
+    set branch [add_balanced $others $others_location ${port}_others]
+    arm_repeaters $branch/A $port_location $others_location ${port}_others_arm
+  }
   estimate_parasitics -placement
-  puts "cts: $port balanced to [llength $blocks] blocks, [llength $others] other loads on the root, [llength $old] old buffers removed"
+  puts "cts: $port balanced to [llength $blocks] blocks, [llength $others] other loads on a branch of their own, [llength $old] old buffers removed"
 }
 
 # The delay stages are kept out of repair, which would take them for slow buffers.
@@ -364,6 +407,12 @@ foreach buffer $delay_buffers {
 }
 if {[llength [info procs trunk_protect]]} {
   trunk_protect
+}
+foreach cell $balanced_cells {
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+}
+foreach port $balanced_ports {
+  set_dont_touch [get_nets -of_objects [get_ports $port]]
 }
 
 # CONSTRAINTS AFTER THE TREE

@@ -533,8 +533,21 @@ its own and each mode's SDC defines one clock per mux output. The modes are func
 The lane tree is balanced behind a designed root delay that brings its mean
 sink arrival to 595 ps from the top pin. At the top, ``lane_clk_L`` runs as a
 short buffered wire from its south pin to the lane. ``core_clk`` enters at the
-north centre, where its clock mux stands, and the tree builder spreads it over
-the band above the lanes with BUFx16f and BUFx24 cells. The crossings are ``sync_2ff`` pairs, ``reset_sync`` cells and
+north centre, where its clock mux stands under the pin with one root buffer.
+A drawn trunk (``flow/fribourg_ddc/trunk.tcl``) runs from it along the band
+above the SRAMs as a binary tree of equal arms over the eight lane columns,
+built of BUFx16f in SLVT with a repeater every 100 um, on wires of double
+width and spacing. Its lowest nodes drop to a tap at each column's receivers,
+and a tap each serves the centre's registers (jitter buffer, read scheduler,
+register block) and the baseband FIFO. The tree builder makes only the leaf
+trees under the taps, and every tap is then padded to the latest one. The
+trunk's cells and nets are kept from later repair. The drawn trunk replaced the
+builder's own tree, whose mean of 411 ps missed the 350 ps (the records of
+the top's clock tree give the trials). ``scan_clk``, which is no clock in the
+func mode that the tree builder reads, gets a tree of equal depth to the eight
+lanes' pins along the south edge, split down to single pins, with repeaters
+on its arms, and kept from repair too. The crossings are ``sync_2ff`` pairs,
+``reset_sync`` cells and
 the two four-phase handshakes (lane words to the top, configuration apply from
 the ring to the lane).
 
@@ -591,10 +604,13 @@ wire-dominated delay segment. The extracted t_setup, t_hold and d replace the
 first figures.
 
 The late branch is grown from LVT buffers in front of the capture registers'
-leaf nets until their mean reaches the schedule. Each SRAM clock pin is made
-early by the tree builder, which builds a pin's clock latency as skew. Its gate
-is then fed from one or two levels higher up the tree, and a padding buffer is
-kept only where it brings the pin nearer to its schedule.
+leaf nets until their mean reaches the schedule. At the top, each SRAM's gate
+hangs by an arm of its own, with a buffer beside the gate, on the trunk's
+lowest node nearest to it, well ahead of the column's tap, and padding buffers
+bring the pin to its schedule; a stage is kept only where it brings the pin
+nearer. The padding aims 12 ps after the schedule, because routing brings the
+SRAM pins, on wide trunk wire, about 15 ps nearer the registers' mean than the
+placement estimate does.
 
 The SRAM group sits 80 ps early. The address and data launched from the
 buffer's registers at 350 ps meet SRAM pins clocked at 270 ps, which helps hold
@@ -611,9 +627,14 @@ enables come from ungated registers. The capture history, sequencer, idle bit,
 apply handshake, gate enables and the reset and handshake synchronizers stay on
 the ungated clock. At the top, each SRAM has one ``clock_gate``. The SRAMs
 stand in a row, one over the east end of each lane, so each gate is placed in
-the row just west of its SRAM's clock pin, and the tree builder drives the pin
-through a buffer behind it (the pin is 25 fF). The read path gates
-close when every lane is idle and filled. The idle standard-cell power target
+the row just west of its SRAM's clock pin, sized to drive the 25 fF pin
+(ICGx8DC). The read path's gate and the baseband FIFO's gate close when every
+lane is idle and filled. In layout the read path's gate is copied once for each
+pair level of the read mux, with the same enable and test enable, and each copy
+stands among its pair level's registers and hangs on the trunk like a column's
+tap; the first gate keeps the output register by the centre. The copies gate
+exactly as the one gate of the RTL does, in idle and in test mode, and sign-off
+equivalence compares the netlist with them against the RTL. The idle standard-cell power target
 is at most 15% of full load, with the fibers still locked, and it is measured
 from the testbench's idle and workload runs.
 

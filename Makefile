@@ -595,10 +595,11 @@ test:
 # A whole run of each level, one at a time, lane first. It runs outside CI.
 # The layouts are built at THREADS, which their stamps record; the sign-off runs may take more.
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_OPTIONS ?=
 
 signoff: final-lane final-top
-	$(SIGNOFF) run signoff/ddc_lane.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ddc_lane
-	$(SIGNOFF) run signoff/fribourg_ddc.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fribourg_ddc
+	$(SIGNOFF) run signoff/ddc_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/ddc_lane
+	$(SIGNOFF) run signoff/fribourg_ddc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/fribourg_ddc
 
 # The release bars allow nothing open. The top still has pending rows, so its release run is made
 # for the list it gives, and its failure does not stop make.

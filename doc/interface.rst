@@ -545,6 +545,11 @@ ports, no transfer is accepted while the logic behind a port is in reset.
      - The ``reset_sync`` releases on the second ``ring_clk`` edge. A packet
        whose first symbol is sampled on the next edge or later is served.
 
+In test mode every ``reset_sync`` passes its reset straight through, so each
+release acts on the first ``scan_clk`` edge that samples it. That edge is the
+lane's edge 0, a frame sampled on it counts, and a packet whose first symbol is
+sampled on it is served.
+
 Where requests meet
 ===================
 
@@ -556,9 +561,13 @@ Where requests meet
      - Outcome
    * - SRAM read and write of one lane in one cycle
      - The read owns the cycle and the write takes the next free cycle. Writes
-       of one lane (words and zero fills) keep their order.
+       of one lane (words and zero fills) keep their order, so a word that
+       arrives while the tick's zero write waits behind a read is written after
+       the zero.
    * - Read and write on one SRAM address in one cycle
-     - The read returns the older word. The write follows.
+     - The read returns the older word and the write follows. Such a write is
+       always at wp[L], so the read also meets the writer (next row) and
+       returns a zero word with UNDERFLOW[L].
    * - Read meets the writer (buffer underflow)
      - A read whose address a equals wp[L] in the cycle in which a is in the
        SRAM address register returns a zero word and sets UNDERFLOW[L]. Reads
@@ -567,6 +576,10 @@ Where requests meet
      - The same test applies, with the same outcome. At other distances the
        read returns what the SRAM holds, and the next frame sets DRIFT[L]
        (Plan, section Read scheduler).
+   * - First word after a hold-off or idle and the tick's zero write
+     - The zero write comes first and the word is written over it on
+       W0[L] + s, also when both are due in one cycle. wp[L] goes on from
+       W0[L] + s + 1.
    * - Delay sum of 255
      - The read meets the writer whenever the lane's word of the tick is
        written before its read slot, so the lane reads zeros with UNDERFLOW.
@@ -584,10 +597,22 @@ Where requests meet
      - As a realign. The first frame after ENABLE is set again records W0.
    * - Frame while ENABLE is 0, or while aligned
      - Ignored, or compared only (DRIFT), as in Plan, section Read scheduler.
+   * - Frame in full idle
+     - Compared only. The pointer of a filled lane steps once per tick, so it
+       stays on W0[L] + s and DRIFT is not set.
    * - Ring write to a setting or APPLY during an open apply
      - Refused with BUSY, nothing written. Reads are served as usual.
-   * - APPLY write and a lane's reload request together
-     - One apply.
+   * - Ring write while an apply closes
+     - The apply stays open until the synchronized acknowledge is seen low, a
+       few ring cycles after the request falls. Writes up to then are refused
+       with BUSY, and the first one after it is accepted. An accepted APPLY
+       opens the next apply at once, so the packet after it is refused.
+   * - Ring write to a lane just after its reset ends
+     - The lane's reload request reaches the ring side a few ring cycles after
+       the release. A write before it is accepted and taken by the reload at
+       word 64, and a write after it is refused with BUSY until the reload
+       loads. Which of the two a write meets is free. An APPLY written in that
+       time and the reload make one apply.
    * - Apply near an epoch boundary
      - The whole set loads at that boundary or at the next one, 64 words later.
        Which of the two is free. A set is never split between boundaries.

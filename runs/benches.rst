@@ -82,3 +82,330 @@ Survivors still standing, with the reason no test reaches them here:
   those lanes.
 
 Not run in CI: coverage (from RTL freeze on) and gate-level simulation.
+
+Survivors answered
+==================
+
+Run ``benches-8``: the sign-off command with ``--only bench,mutants`` at each
+level, four cores, on the benches of 332f462 and the RTL of the working tree
+then (d4cdc11 with the lane changes that became 6824a43). Its draw left nine
+survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Level
+     - Survivor
+     - Change
+   * - lane
+     - 8
+     - pin A1 (``test_mode``) of the lane reset synchronizer's bypass stuck at
+       0, so the lane stays in reset in test mode
+   * - lane
+     - 17
+     - ``ack_seen`` left out of "apply open"
+   * - lane
+     - 92, control
+     - ``z_valid`` inverted as the load enable of carrier 1's ``sample_i``
+   * - top
+     - 7
+     - the read-path clock gate's test enable (SE) stuck at 1, so the gate is
+       always open
+   * - top
+     - 10
+     - pin B1 (``test_mode_n``) of the core reset synchronizer's bypass stuck
+       at 1
+   * - top
+     - 20
+     - column 1's ``zero_first`` stuck at 0, so a word no longer waits for an
+       older zero write
+   * - top
+     - 21
+     - bit 7 of column 1's rejoin address set in every cycle without a word
+       (the hold input of its load multiplexer)
+   * - top
+     - 91, control
+     - ``tick`` inverted in column 6's pointer step after a complete idle fill
+   * - top
+     - 97, control
+     - bit 2 of column 7's pointer inverted in that step
+
+The design stays as it is. Each survivor got a test, in a new run or in an
+existing one. The new runs are ``scan_capture`` and ``apply_close`` in the lane
+bench and ``buffer_sweep`` in the top bench. Each design description already
+lists eleven of the twelve runs that a bench may have, so the three stand under
+``[[extra_bench]]`` in the sign-off configurations, on the same bench files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 45 10 24
+
+   * - Run
+     - Level
+     - What it shows
+     - Catches
+     - Seen to fail on
+   * - ``scan_capture`` (new)
+     - lane
+     - Test mode with every clock from ``scan_clk``. The chains are loaded and
+       unloaded around one capture with both resets held, after which
+       ``ring_out`` and ``word_req`` hold their reset values. A packet on the
+       first edge after the ring release is served, and the case
+       ``lane_after_reset`` runs word for word from the first edge after the
+       lane release.
+     - 8
+     - mutant 8 (``0 words of 120 by edge 4965``); the reset synchronizer with
+       its bypass taken out by hand (``packet 0 symbol 0 came back with sop
+       0``)
+   * - ``apply_close`` (new)
+     - lane
+     - APPLY writes back to back around six closes: one is accepted per apply,
+       the packet after it is refused, and the next acceptance follows a
+       boundary. CARRIER_EN at a lane release, right at it (refused, zero
+       words) and two ring cycles ahead (accepted, taken by the reload at
+       word 64, the case's words follow), with APPLY writes that make one apply
+       with the reload. A ring reset with an apply open cancels it: defaults
+       run, no reload by the next boundary, loaded is kept.
+     - 17
+     - mutant 17 (``two APPLY writes in a row were accepted``)
+   * - ``ring_reset``
+     - lane
+     - STATUS right after the release reads loaded with no apply open, so no
+       reload follows.
+     -
+     - a ring reset that clears loaded, by hand (``read of 07 gave 0001``)
+   * - ``idle``
+     - top
+     - Two frames in full idle, three ticks apart, set no DRIFT.
+     - 91, 97
+     - mutants 91 (``DRIFT is 40``) and 97 (``DRIFT is 80``), read at the
+       end of the run
+   * - ``buffer_sweep`` (new)
+     - top
+     - Reads over 264 ticks, so every address of every column is written with
+       the lane's own words and read back. Each lane is reset three times,
+       85 ticks apart, so its rejoin address takes either top bit. Frames at
+       phase 7 put lane 1's words in phase 1, and for each of its rejoins the
+       stream is held so that a read of lane 1 holds the column in that same
+       cycle, after the tick's zero write became due.
+     - 20, 21
+     - mutants 20 and 21, and hand-made copies of both (lane 1's word 64 read
+       as zeros, at tick 153 and at tick 238)
+   * - ``test_mode``
+     - top
+     - Now the top's scan capture run: load, one capture with every reset held
+       and unload, then a packet on the first edge after the ring release and
+       a frame on the first edge after the core release, whose first word is
+       on ``bb_data`` 8 cycles later with the others in lane order 4 cycles
+       apart. The lane nodes are then served on ``scan_clk`` as before.
+     -
+     - the reset synchronizer with its bypass taken out by hand (``packet 0
+       symbol 0 came back with sop 0``)
+   * - ``core_reset``
+     - top
+     - Held for three word periods, with ``bb_ready`` random and ``bb_frame``
+       high from inside the reset to the first edge that counts. The first
+       word leaves exactly 8 cycles after that edge, and every lane shows DROP.
+     -
+     - the core reset released one edge early by hand (``left 7 cycles after
+       the frame, expected 8``), which the old run passed
+
+In buffer_sweep the read is placed by holding ``bb_ready`` low from the offer
+of lane 0's word two ticks before lane 1's first word, which leaves lane 1's
+next read at the head of the pending reads behind a full FIFO, and letting one
+word go in phase 30 of the tick before. A probe in a build of our own showed
+the read, the word and the waiting zero in one cycle at each of the three
+rejoins. The placement rests on the read path's latency and the lanes' word
+timing, so a change to either needs the probe again.
+
+The RTL has no scan flops: layout swaps and stitches them. The lane ties
+``scan_out`` low and the top passes lane 7's chains to its own, and ``scan_en``
+does nothing but open the clock gates. A capture at RTL can therefore show the
+reset values after a capture in reset, the release on the first edge through
+each bypass and the clock muxes, but not the shifted data, which the scan shift
+test compares on the netlists. The run checks nothing after an edge with
+``scan_en`` high, because on a netlist the outputs then show the chains. We
+also built these benches on the final netlists that the sign-off command had
+flattened in signoff-lane-5 and signoff-top-5, where the chains are stitched
+and really load. From random starts, the lane's ``scan_capture``,
+``apply_close`` and ``ring_reset`` and the top's ``test_mode``, ``core_reset``,
+``idle`` and ``buffer_sweep`` passed there.
+
+Survivors that stand
+====================
+
+- lane 92: carrier 1's ``sample_i`` loads in every cycle but the one with
+  ``z_valid``. The DC loop loads ``z_i`` on the same edge that raises
+  ``z_valid``, the next strobe is at least 9 cycles later, and the mixer reads
+  ``sample_i`` only in its steps 1 and 4, so both designs hold the same value
+  whenever it is read. We take it as equivalent; the command's proof did not
+  finish.
+- top 7: with its test enable stuck at 1, the read-path gate stays open in full
+  idle. Every register behind it loads only with a valid read, except the
+  output register, which then loads the quad word. The gate closes only after
+  the last word has left, when that register already holds the quad word, and
+  no read changes the quad word in full idle. Only power changes.
+- top 10: with B1 stuck at 1 the bypass gives ``rst_n_in`` OR the synchronized
+  reset in test mode. An asserted reset sets stage 2 asynchronously, so the
+  synchronized reset is low whenever ``rst_n_in`` is, and the output is the
+  same as the bypass's in every state. Equivalent; the command's proof cuts
+  cell instances out, the synchronizer's flops among them.
+
+A rejoin on the tick, found and mended
+=====================================
+
+The plan has the first word after a hold-off or idle written on W0[L] + s,
+with wp[L] going on from there. When that word reached its column in the same
+cycle as the tick's zero write, the column wrote the word first (both
+requests were new, and ``zero_first`` was cleared), then the zero on the next
+entry, so the lane's later words were one entry late. The top bench's run
+``rejoin_on_tick`` shows it: frames at phase 8 put the odd lanes' words in
+phase 0, and those lanes are reset. On the RTL of 6824a43::
+
+    BENCH FAIL rejoin_on_tick at 8645.2 ns: lane 1 tick 148 read 00000000000000000000000000000000, expected word 64 = 0471ff200000000000000000f890f8dc
+
+The run ``outage`` failed the same way with its frames moved from phase 5 to
+phase 8. Such a frame phase is as likely as any other in the field, where the
+baseband sets the frame. The column now takes a zero and a word that arrive
+together with the zero first, as the tick's zero precedes the rejoin, and
+``rejoin_on_tick`` stands in the sign-off list with ``buffer_sweep``. The run
+that judges the mended RTL is ``benches-11``.
+
+Resets
+======
+
+Each reset is tested alone, in traffic, with an access in the first cycle in
+which it no longer acts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 24 52
+
+   * - Reset
+     - Level
+     - Runs
+     - First access after it
+   * - ``lane_rst_n``
+     - lane
+     - ``lane_reset``, ``handshake``, ``apply_during_reset``,
+       ``apply_close``, ``scan_capture``
+     - w[0] sampled at edge 0 and the case word for word; ring writes as the
+       reload request arrives (``apply_close``); in test mode edge 0 is the
+       first edge after the release (``scan_capture``)
+   * - ``lane_rst_n_L``
+     - top
+     - ``lane_reset_handshake``, ``outage``, ``buffer_sweep``
+     - the lane's first word after the hold-off, whole and in place; a reset
+       at each phase of an open handshake
+   * - ``ring_rst_n``
+     - lane
+     - ``ring_reset``, ``apply_close``, ``scan_capture``
+     - a packet whose first symbol is sampled on the third edge (first in test
+       mode); STATUS shows no reload; with an apply open it is cancelled
+   * - ``ring_rst_n``
+     - top
+     - ``ring_reset``, ``test_mode``
+     - a packet whose first symbol is sampled on the third edge (first in test
+       mode)
+   * - ``core_rst_n``
+     - top
+     - ``core_reset``, ``test_mode``
+     - a frame on the first edge that counts records, and the first word leaves
+       exactly 8 cycles later; in test mode that edge is the first after the
+       release
+
+Where requests meet
+===================
+
+Every case of Interface, section Where requests meet, that has two requests on
+one address or resource is shown by a run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Runs
+   * - Ring write or APPLY during an open apply, and while it closes
+     - ``apply_close``, ``ring_access`` (both levels), ``apply_during_reset``
+   * - Ring write to a lane just after its reset ends, APPLY with the reload
+     - ``apply_close``
+   * - Ring reset during an open apply
+     - ``apply_close``
+   * - SRAM read and write of one lane in one cycle, writes in order
+     - ``buffer_sweep``
+   * - Read and write on one SRAM address, read meets the writer
+     - ``underflow``
+   * - First word after a hold-off and the tick's zero write
+     - ``buffer_sweep`` (one cycle apart), ``rejoin_on_tick`` (one cycle, a
+       listed miss)
+   * - Lane reset during an open word handshake
+     - ``lane_reset_handshake``, ``handshake``
+   * - Word from a lane whose top IDLE bit is set, frame in full idle
+     - ``idle``
+   * - Core reset during an open word handshake
+     - ``core_reset``
+
+Results
+=======
+
+Runs ``benches-9`` (lane) and ``benches-10`` (top): the sign-off command with
+``--only lock,design,bench,mutants,coverage`` at each level, four cores, on
+the RTL of 6824a43 and these benches. The machine was shared, so the seconds
+are long.
+
+``benches-9``::
+
+    ddc_lane
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 28 s
+    PASS  bench        16 of 16 items passed, 96 s
+    PASS  coverage     3 of 3 items passed, 96 s
+    PASS  mutants      2 of 2 items passed, 266 s
+            note: survivor 92 (control): rtl/lane/carrier_branch.v:42: u_frontend.u_dc_loop.z_valid inverted ...
+
+``benches-10``::
+
+    fribourg_ddc
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 152 s
+    PASS  bench        24 of 24 items passed, 345 s
+    PASS  coverage     3 of 3 items passed, 348 s
+    PASS  mutants      3 of 3 items passed, 626 s
+            note: survivor 7 (all): rtl/cells/clock_gate.v:11: u_bb_stream.u_fifo_gate.test_enable stuck at 1 ...
+            note: survivor 10 (all): rtl/cells/reset_sync.v:43: u_core_reset_sync.test_mode_n stuck at 1 ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``benches-8``
+     - ``benches-9`` and ``benches-10``
+   * - Lane mutants, all and control
+     - 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Top mutants, all and control
+     - 26 of 30, 18 of 20
+     - 28 of 30, 20 of 20
+   * - Lane coverage, lines and branches
+     - 100%, 99.8% (coverage-2)
+     - 100% (863 of 863), 99.8% (526 of 527)
+   * - Top coverage, lines and branches
+     - 97.7%, 95.9% (coverage-2)
+     - 97.8% (1127 of 1152), 96.0% (652 of 679)
+   * - RTL simulation of the bench list, lane and top
+     - 1.6 s, 19.6 s
+     - 2.4 s, 36.0 s
+
+The simulated time of the top's bench list grew by less than a microsecond
+(``test_mode``, ``core_reset`` and two frames in ``idle``), so most of the
+rise in its simulation seconds is the shared machine. The bench check runs the
+design's list only. Per the command's help an extra bench counts for coverage
+and mutants but not at a release, and the command notes for both levels what
+the design's own list reaches alone: lane mutants 93.3% and 95.0%, top 86.7%
+and 100%, coverage unchanged. Moving ``apply_close`` and ``buffer_sweep`` into
+the design descriptions' lists (each has room for one more run) would count
+them everywhere. Gate-level simulation of the new runs by the command was not
+run here; the hand runs on the last final netlists are above.

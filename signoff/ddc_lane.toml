@@ -119,3 +119,9 @@ reason = "lockup latches where a scan chain passes from the lane_clk tree to the
 workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+
+# The design's bench list holds twelve runs at most, so the runs that came later stand here, on the same bench.
+[[extra_bench]]
+top = "ddc_lane_tb"
+files = ["tb/ddc_lane_tb.sv"]
+plusargs = ["+test=scan_capture", "+test=apply_close"]

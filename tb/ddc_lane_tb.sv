@@ -17,22 +17,26 @@ module ddc_lane_tb;
   logic         scan_clk = 1'b0;
   wire  [3:0]   scan_out;
   logic         core_clk = 1'b0;
+  logic         test_run = 1'b0;        // test mode: every clock of the lane from scan_clk
+  logic         scan_enable = 1'b0;
+  logic [3:0]   scan_pattern = 4'b0000;
 
+  // In test mode the bench's lane and ring clocks run as one 10 ns clock, which reaches the lane as scan_clk.
   ddc_lane dut (
-    .lane_clk   (lane_clk),
+    .lane_clk   (test_run ? 1'b0 : lane_clk),
     .lane_rst_n (lane_rst_n),
     .lane_data  (lane_data),
     .word_data  (word_data),
     .word_req   (word_req),
     .word_ack   (word_ack),
-    .ring_clk   (ring_clk),
+    .ring_clk   (test_run ? 1'b0 : ring_clk),
     .ring_rst_n (ring_rst_n),
     .ring_in    (ring_in),
     .ring_out   (ring_out),
-    .scan_clk   (scan_clk),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .scan_in    (4'b0000),
+    .scan_clk   (test_run ? lane_clk : scan_clk),
+    .scan_en    (scan_enable),
+    .test_mode  (test_run),
+    .scan_in    (scan_pattern),
     .scan_out   (scan_out)
   );
 
@@ -57,6 +61,7 @@ module ddc_lane_tb;
   string test_name = "workload";
   string cases_dir = "tests/cases";
   real   lane_period_ps = 813.8;
+  real   lane_phase_ps = 137.0;
   real   core_period_ps = 1017.2;
   real   ring_period_ps = 10000.0;
   int    taps = 0;
@@ -115,8 +120,9 @@ module ddc_lane_tb;
   initial begin : lane_clock
     longint half_periods;
     half_periods = 0;
+    #(1ps);
     forever begin
-      wait_until_ps(137.0 + half_periods * lane_period_ps / 2.0);
+      wait_until_ps(lane_phase_ps + half_periods * lane_period_ps / 2.0);
       if (half_periods % 2 == 0) begin
         if (!lane_clock_stopped) begin
           lane_edges++;
@@ -198,7 +204,8 @@ module ddc_lane_tb;
 
   // LANE INPUT AND RESET
   // Reset release and the data for edge 0 are set in the same process, at a falling edge. Edge 0 is the second
-  // edge after the first one that samples the release, where the lane's reset_sync lets its datapath go.
+  // edge after the first one that samples the release, where the lane's reset_sync lets its datapath go. In
+  // test mode the reset_sync passes the reset straight through, so edge 0 is the first edge that samples it.
   lane_case_t   active;
   bit           case_running = 1'b0;
   bit           release_request = 1'b0;
@@ -209,7 +216,7 @@ module ddc_lane_tb;
     longint index;
     if (release_request) begin
       lane_rst_n = 1'b1;
-      edge0 = lane_edges + 3;
+      edge0 = lane_edges + (test_run ? 1 : 3);
       release_request = 1'b0;
     end
     index = lane_edges + 1 - edge0;
@@ -219,9 +226,13 @@ module ddc_lane_tb;
       lane_data = 16'hAAAA;
   end
 
+  // An edge with scan_en high loads the chains of a netlist, so the outputs after it are not checked.
+  bit           shift_edge = 1'b0;
+
   always @(posedge lane_clk) begin
     if (!lane_rst_n)
       reset_edges++;
+    shift_edge <= scan_enable;
   end
 
   function automatic longint case_edge();
@@ -340,18 +351,20 @@ module ddc_lane_tb;
   endtask
 
   always @(negedge lane_clk) begin : word_monitor
-    if (!lane_rst_n && reset_edges >= 1 && word_req !== 1'b0)
-      fail("word_req is not low while the lane is in reset");
-    if (lane_rst_n && $isunknown(word_req) && edge0 > 0)
-      fail("word_req is unknown");
-    if (word_req === 1'b1 && request_last === 1'b1 && word_data !== presented_word)
-      fail($sformatf("word_data changed from %032h to %032h while word_req was high", presented_word, word_data));
-    if (word_req === 1'b1 && request_last !== 1'b1) begin
-      presented_word = word_data;
-      presented = 1'b1;
-      check_word(word_data);
+    if (!shift_edge) begin
+      if (!lane_rst_n && reset_edges >= 1 && word_req !== 1'b0)
+        fail("word_req is not low while the lane is in reset");
+      if (lane_rst_n && $isunknown(word_req) && edge0 > 0)
+        fail("word_req is unknown");
+      if (word_req === 1'b1 && request_last === 1'b1 && word_data !== presented_word)
+        fail($sformatf("word_data changed from %032h to %032h while word_req was high", presented_word, word_data));
+      if (word_req === 1'b1 && request_last !== 1'b1) begin
+        presented_word = word_data;
+        presented = 1'b1;
+        check_word(word_data);
+      end
     end
-    request_last = word_req;
+    request_last = shift_edge ? 1'b0 : word_req;
   end
 
   task automatic start_checking(input bit drops);
@@ -405,6 +418,7 @@ module ddc_lane_tb;
   bit           ring_reset_request = 1'b0;
   bit           ring_release_request = 1'b0;
   longint       ring_release_cycle = -1;
+  int           release_hold = 2;          // ring edges that the reset_sync holds the node after a release
   int           ring_value[256];
 
   function automatic int register_default(input int addr);
@@ -447,7 +461,7 @@ module ddc_lane_tb;
     // outbound symbol
     from = ring_cycle - RING_NODES;
     slot = int'(from % HISTORY);
-    if (from >= 1 && sent_cycle[slot] == from) begin
+    if (from >= 1 && sent_cycle[slot] == from && !shift_edge) begin
       label = sent_label[slot];
       sent = sent_symbol[slot];
       if (label == LABEL_ZERO) begin
@@ -519,6 +533,7 @@ module ddc_lane_tb;
     end
 
     // inbound symbol, held for the two cycles after a release so that a waiting packet starts on the third edge
+    // (on the first in test mode)
     symbol = 9'h000;
     label = LABEL_PLAIN;
     if (tx_symbols.size() == 0 && requests.size() > 0) begin
@@ -536,7 +551,7 @@ module ddc_lane_tb;
           tx_labels.push_back((int'(request.id) % PACKET_SLOTS) * 8 + position);
       end
     end
-    if (tx_symbols.size() > 0 && !(ring_rst_n && ring_release_cycle >= 0 && ring_cycle < ring_release_cycle + 2)) begin
+    if (tx_symbols.size() > 0 && !(ring_rst_n && ring_release_cycle >= 0 && ring_cycle < ring_release_cycle + release_hold)) begin
       symbol = tx_symbols.pop_front();
       label = tx_labels.pop_front();
     end
@@ -545,7 +560,7 @@ module ddc_lane_tb;
     sent_symbol[slot] = symbol;
     sent_label[slot] = label;
     sent_cycle[slot] = ring_cycle;
-    if (!ring_rst_n || (ring_release_cycle >= 0 && ring_cycle < ring_release_cycle + 2))
+    if (!ring_rst_n || (ring_release_cycle >= 0 && ring_cycle < ring_release_cycle + release_hold))
       zero_label(slot);
   end
 
@@ -1053,6 +1068,9 @@ module ddc_lane_tb;
                      packet_reply_data[first % PACKET_SLOTS], packet_status[first % PACKET_SLOTS],
                      packet_lost[first % PACKET_SLOTS]));
 
+    // no reload follows, and loaded keeps its value
+    ring_controller::expect_read(ADDR_STATUS, 16'h0002, "STATUS after the ring reset");
+
     // defaults read back, first and last of the case's settings
     ring_controller::expect_read(lane_case.settings[0].addr, register_default(lane_case.settings[0].addr),
                                  "after the ring reset");
@@ -1362,6 +1380,198 @@ module ddc_lane_tb;
     steps::finish_case(second);
   endtask
 
+  // Test mode: every clock from scan_clk and every reset through its reset_sync bypass. The chains are loaded
+  // and unloaded around one capture with both resets held, which leaves the ring and the word port at their
+  // reset values. After the release a packet on the first edge is served, and the case starts at the first
+  // edge that samples the lane's release. The RTL has no chains (layout stitches them), so scan_out is left
+  // to the scan shift test.
+  localparam int SCAN_CYCLES = 48;
+
+  task automatic run_scan_capture();
+    lane_case_t lane_case;
+    setting_t   changes[$];
+    int         first;
+    steps::read_case("lane_after_reset", lane_case);
+    ring_defaults();
+
+    // load, capture with both resets held, unload
+    repeat (2) @(negedge lane_clk);
+    scan_enable = 1'b1;
+    repeat (SCAN_CYCLES) begin
+      scan_pattern = 4'(next_random());
+      @(negedge lane_clk);
+    end
+    scan_enable = 1'b0;
+    @(negedge lane_clk);
+    if (ring_out !== 9'h000 || word_req !== 1'b0)
+      fail($sformatf("the capture with both resets held left ring_out at %03h and word_req at %b", ring_out,
+                     word_req));
+    scan_enable = 1'b1;
+    repeat (SCAN_CYCLES) begin
+      scan_pattern = 4'(next_random());
+      @(negedge lane_clk);
+    end
+    scan_enable = 1'b0;
+    scan_pattern = 4'b0000;
+    repeat (4) @(negedge ring_clk);
+
+    // ring release with a packet whose first symbol is sampled on the first edge after it
+    ring_controller::ring_send(1'b0, LANE_HOP, ADDR_INFO, 0, first);
+    ring_release_request = 1'b1;
+    ring_controller::ring_wait(first);
+    if (packet_lost[first % PACKET_SLOTS] || packet_status[first % PACKET_SLOTS] != ACK ||
+        packet_reply_data[first % PACKET_SLOTS] != lane_case.meta_taps)
+      fail($sformatf("the packet on the first edge after the ring release gave %04h with status %0d, lost %0d",
+                     packet_reply_data[first % PACKET_SLOTS], packet_status[first % PACKET_SLOTS],
+                     packet_lost[first % PACKET_SLOTS]));
+
+    // the case from the first edge after the lane release
+    steps::first_settings(lane_case, changes);
+    ring_controller::write_settings(changes, "word-64 settings in test mode");
+    active = lane_case;
+    case_running = 1'b1;
+    start_checking(1'b0);
+    steps::release_lane();
+    steps::wait_case_edge(0);
+    if (lane_data !== lane_case.inputs[0])
+      fail("w[0] is not on lane_data at edge 0 in test mode");
+    steps::finish_case(lane_case);
+  endtask
+
+  // Sends APPLY writes back to back until the given number is accepted. A refused write must say BUSY, the
+  // packet after an accepted one must be refused, and the next acceptance must follow a boundary, since the
+  // apply stays open until the lane has loaded and its acknowledge is seen low again.
+  task automatic apply_stream(input int rounds, output longint accept_edges[$]);
+    int     ids[$];
+    int     id;
+    int     status;
+    bit     accepted_before;
+    longint boundary;
+    accept_edges.delete();
+    accepted_before = 1'b0;
+    while (accept_edges.size() < rounds) begin
+      while (ids.size() < 3) begin
+        ring_controller::ring_send(1'b1, LANE_HOP, ADDR_APPLY, 1, id);
+        ids.push_back(id);
+      end
+      id = ids.pop_front();
+      ring_controller::ring_wait(id);
+      status = packet_status[id % PACKET_SLOTS];
+      if (status == ACK) begin
+        if (accepted_before)
+          fail("two APPLY writes in a row were accepted, so the first opened no apply");
+        if (accept_edges.size() > 0) begin
+          boundary = ((accept_edges[accept_edges.size() - 1] - 9) / (64 * WORD_EDGES) + 1) * 64 * WORD_EDGES + 9;
+          if (case_edge() < boundary - WORD_EDGES)
+            fail($sformatf("an APPLY was accepted at edge %0d, before the boundary at %0d that loads the one before",
+                           case_edge(), boundary));
+        end
+        accept_edges.push_back(case_edge());
+        // a few plain symbols move the packets against the next close
+        repeat (accept_edges.size() % 5)
+          ring_controller::ring_idle_symbol(9'h000);
+      end else if (status != BUSY) begin
+        fail($sformatf("an APPLY write gave status %0d", status));
+      end
+      accepted_before = status == ACK;
+    end
+    foreach (ids[i]) begin
+      ring_controller::ring_wait(ids[i]);
+      if (packet_status[ids[i] % PACKET_SLOTS] == ACK && accepted_before)
+        fail("two APPLY writes in a row were accepted, so the first opened no apply");
+      accepted_before = packet_status[ids[i] % PACKET_SLOTS] == ACK;
+    end
+  endtask
+
+  // Where a ring write meets an apply: APPLY writes back to back around every close, APPLY writes at a lane
+  // release together with the reload request, and a ring reset during an open apply.
+  task automatic run_apply_close();
+    lane_case_t first;
+    lane_case_t second;
+    setting_t   changes[$];
+    longint     accepts[$];
+    int         ids[$];
+    int         id;
+    int         reset_word;
+    int         value;
+    int         status;
+    steps::read_case("lane_workload", first);
+    steps::read_case("lane_after_reset", second);
+    steps::power_up();
+    steps::start_case(first, 1'b0);
+    steps::wait_words(66, 70 * WORD_EDGES);
+    ring_controller::wait_apply_closed(case_edge() + 70 * WORD_EDGES, "after the reload");
+
+    // the same settings loaded again at six boundaries, the words unchanged
+    apply_stream(6, accepts);
+    ring_controller::wait_apply_closed(case_edge() + 70 * WORD_EDGES, "after the APPLY stream");
+    note($sformatf("APPLY accepted at edges %p", accepts));
+
+    // Writes at a lane release meet the reload request on its way to the ring side. CARRIER_EN goes in with the
+    // release, once right at it and once two ring cycles ahead: accepted, the reload takes it at word 64 and the
+    // case's words follow; refused, every word stays zero. The APPLY writes behind it and the reload make one
+    // apply.
+    for (int lead = 0; lead <= 2; lead += 2) begin
+      steps::assert_lane_reset();
+      steps::wait_lane_edges(6);
+      steps::first_settings(second, changes);
+      foreach (changes[i])
+        if (changes[i].addr == ADDR_CARRIER_EN)
+          changes[i].data = 0;
+      ring_controller::write_settings(changes, "settings for the case after the reset");
+      ring_controller::reg_write(LANE_HOP, ADDR_CARRIER_EN, 0, status);
+      active = second;
+      start_checking(1'b0);
+      ids.delete();
+      ring_controller::ring_send(1'b1, LANE_HOP, ADDR_CARRIER_EN, 16'h0005, id);
+      ids.push_back(id);
+      for (int i = 0; i < 3; i++) begin
+        ring_controller::ring_send(1'b1, LANE_HOP, ADDR_APPLY, 1, id);
+        ids.push_back(id);
+      end
+      repeat (lead) @(negedge ring_clk);
+      steps::release_lane();
+      foreach (ids[i]) begin
+        ring_controller::ring_wait(ids[i]);
+        if (packet_status[ids[i] % PACKET_SLOTS] != ACK && packet_status[ids[i] % PACKET_SLOTS] != BUSY)
+          fail($sformatf("a write at the lane release gave status %0d", packet_status[ids[i] % PACKET_SLOTS]));
+      end
+      zero_words_only = packet_status[ids[0] % PACKET_SLOTS] != ACK;
+      ring_value[ADDR_CARRIER_EN] = zero_words_only ? 0 : 5;
+      note($sformatf("writes %0d ring cycles ahead of the release: CARRIER_EN %0d, APPLY %0d %0d %0d (1 ACK, 2 BUSY)",
+                     lead, packet_status[ids[0] % PACKET_SLOTS], packet_status[ids[1] % PACKET_SLOTS],
+                     packet_status[ids[2] % PACKET_SLOTS], packet_status[ids[3] % PACKET_SLOTS]));
+      ring_controller::wait_loaded(70 * WORD_EDGES);
+      if (case_edge() < 64 * WORD_EDGES)
+        fail($sformatf("the reload loaded at edge %0d, before word 64", case_edge()));
+      steps::wait_words(72, 76 * WORD_EDGES);
+      ring_controller::expect_read(ADDR_STATUS, 16'h0002, "one apply after the release, closed");
+    end
+
+    // a ring reset during an open apply cancels it: defaults run, no reload follows, loaded is kept
+    ring_controller::expect_write(ADDR_APPLY, 1, ACK, "APPLY before the ring reset");
+    reset_word = next_index;
+    for (int index = reset_word - 1; index < reset_word + 3; index++)
+      word_rule[index] = RULE_ANY;
+    for (int index = reset_word + 3; index < second.expects.size(); index++)
+      word_rule[index] = RULE_ZERO;
+    ring_reset_request = 1'b1;
+    while (ring_rst_n !== 1'b0)
+      @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
+    ring_release_request = 1'b1;
+    while (ring_rst_n !== 1'b1)
+      @(negedge ring_clk);
+    ring_controller::wait_apply_closed(case_edge() + 2 * WORD_EDGES, "after the ring reset");
+    steps::wait_case_edge(128 * WORD_EDGES + 9 + 8 * WORD_EDGES);
+    ring_controller::read_status(value);
+    if (value[2:0] != 3'b010)
+      fail($sformatf("STATUS %04h past the boundary after the ring reset, expected loaded and no apply", value));
+    if (next_index < second.expects.size())
+      fail($sformatf("%0d words of %0d by the end", next_index, second.expects.size()));
+    note($sformatf("ring reset with an apply open at word %0d", reset_word));
+  endtask
+
   // DISPATCH
   // workload            all carriers on, closed timing loop, exact words, cycles per word and the power window
   // idle                IDLE and carriers off for two epochs, exit while a handshake is open, warm-up zeros (R11)
@@ -1376,6 +1586,12 @@ module ddc_lane_tb;
   // handshake           slow and stalled acknowledges, dropped words, DROP and its clearing, lane resets
   //                     inside an open handshake (R4)
   // apply_during_reset  lane reset with an apply open, whole new set at word 64 (R5, S3)
+  // scan_capture        test mode: chains loaded and unloaded around a capture in reset, first access after
+  //                     each reset through its bypass, a case from the first edge
+  // apply_close         APPLY writes back to back around each close, APPLY with the reload at a lane release,
+  //                     ring reset with an apply open
+  int watchdog_us = 60;
+
   initial begin : dispatch
     real period_ns;
     if ($value$plusargs("test=%s", test_name) == 0)
@@ -1383,6 +1599,14 @@ module ddc_lane_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     if ($value$plusargs("period_ns=%f", period_ns))
       lane_period_ps = period_ns * 1000.0;
+    if (test_name == "scan_capture") begin
+      test_run = 1'b1;
+      lane_period_ps = ring_period_ps;
+      lane_phase_ps = 2000.0;
+      core_period_ps = ring_period_ps;
+      release_hold = 0;
+      watchdog_us = 150;
+    end
     case (test_name)
       "workload":           run_workload();
       "idle":               run_idle();
@@ -1395,6 +1619,8 @@ module ddc_lane_tb;
       "ring_access":        run_ring_access();
       "handshake":          run_handshake();
       "apply_during_reset": run_apply_during_reset();
+      "scan_capture":       run_scan_capture();
+      "apply_close":        run_apply_close();
       default:              fail($sformatf("no run named %s", test_name));
     endcase
     $display("BENCH PASS");
@@ -1402,8 +1628,9 @@ module ddc_lane_tb;
   end
 
   initial begin : watchdog
-    #(60us);
-    fail("watchdog: the run did not finish in 60 us");
+    #(1ns);
+    #(watchdog_us * 1us - 1ns);
+    fail($sformatf("watchdog: the run did not finish in %0d us", watchdog_us));
   end
 
 endmodule

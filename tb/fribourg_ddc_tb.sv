@@ -23,6 +23,8 @@ module fribourg_ddc_tb;
   logic         scan_clk = 1'b0;
   wire  [3:0]   scan_out;
   logic         test_run = 1'b0;  // test mode: every clock of the design from scan_clk
+  logic         scan_enable = 1'b0;
+  logic [3:0]   scan_pattern = 4'b0000;
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -69,9 +71,9 @@ module fribourg_ddc_tb;
     .ring_in      (ring_in),
     .ring_out     (ring_out),
     .scan_clk     (test_run ? ring_clk : scan_clk),
-    .scan_en      (1'b0),
+    .scan_en      (scan_enable),
     .test_mode    (test_run),
-    .scan_in      (4'b0000),
+    .scan_in      (scan_pattern),
     .scan_out     (scan_out)
   );
 
@@ -344,6 +346,7 @@ module fribourg_ddc_tb;
   bit           ring_reset_request = 1'b0;
   bit           ring_release_request = 1'b0;
   longint       ring_release_cycle = -1;
+  int           release_hold = 2;          // ring edges that the reset_sync holds the nodes after a release
   int           ring_value [RING_NODES][256];
 
   typedef struct {
@@ -403,6 +406,13 @@ module fribourg_ddc_tb;
     sent_label[slot] = LABEL_ZERO;
   endtask
 
+  // An edge with scan_en high loads the chains of a netlist, so the ring output after it is not checked. Scan
+  // runs only in test mode, where ring_clk is the design's clock.
+  bit           shift_edge = 1'b0;
+
+  always @(posedge ring_clk)
+    shift_edge <= scan_enable;
+
   always @(negedge ring_clk) begin : ring_port
     longint  from;
     int      slot;
@@ -419,7 +429,7 @@ module fribourg_ddc_tb;
     // outbound symbol
     from = ring_cycle - RING_NODES;
     slot = int'(from % HISTORY);
-    if (from >= 1 && sent_cycle[slot] == from) begin
+    if (from >= 1 && sent_cycle[slot] == from && !shift_edge) begin
       label = sent_label[slot];
       sent = sent_symbol[slot];
       if (label == LABEL_ZERO) begin
@@ -508,7 +518,7 @@ module fribourg_ddc_tb;
           tx_labels.push_back((int'(request.id) % PACKET_SLOTS) * 8 + position);
       end
     end
-    if (tx_symbols.size() > 0 && !(ring_rst_n && ring_release_cycle >= 0 && ring_cycle < ring_release_cycle + 2)) begin
+    if (tx_symbols.size() > 0 && !(ring_rst_n && ring_release_cycle >= 0 && ring_cycle < ring_release_cycle + release_hold)) begin
       symbol = tx_symbols.pop_front();
       label = tx_labels.pop_front();
     end
@@ -517,7 +527,7 @@ module fribourg_ddc_tb;
     sent_symbol[slot] = symbol;
     sent_label[slot] = label;
     sent_cycle[slot] = ring_cycle;
-    if (!ring_rst_n || (ring_release_cycle >= 0 && ring_cycle < ring_release_cycle + 2))
+    if (!ring_rst_n || (ring_release_cycle >= 0 && ring_cycle < ring_release_cycle + release_hold))
       zero_label(slot);
   end
 
@@ -931,44 +941,50 @@ module fribourg_ddc_tb;
     transfers++;
   endtask
 
+  // A run that drives bb_frame and bb_ready itself, and watches the stream on its own clock, sets stream_by_run.
+  bit stream_by_run = 1'b0;
+  bit frame_held = 1'b0;       // bb_frame high in every cycle, with no frame expected to count
+
   always @(negedge core_clk) begin : stream_port
     bit ready_next;
 
-    if (core_rst_n !== 1'b1 && core_reset_edges >= 1 && bb_valid !== 1'b0)
-      fail("bb_valid is not low while the core is in reset");
-    if (core_rst_n === 1'b1 && core_reset_edges < 0 && $isunknown(bb_valid))
-      fail("bb_valid is unknown");
-    if (hold_pending && core_rst_n === 1'b1)
-      if (bb_valid !== 1'b1 || bb_data !== held_data || bb_lane !== held_lane)
-        fail("bb_valid, bb_data or bb_lane changed while bb_ready was low");
+    if (!stream_by_run) begin
+      if (core_rst_n !== 1'b1 && core_reset_edges >= 1 && bb_valid !== 1'b0)
+        fail("bb_valid is not low while the core is in reset");
+      if (core_rst_n === 1'b1 && core_reset_edges < 0 && $isunknown(bb_valid))
+        fail("bb_valid is unknown");
+      if (hold_pending && core_rst_n === 1'b1)
+        if (bb_valid !== 1'b1 || bb_data !== held_data || bb_lane !== held_lane)
+          fail("bb_valid, bb_data or bb_lane changed while bb_ready was low");
 
-    if (ready_hold_low)
-      ready_next = 1'b0;
-    else if (ready_random)
-      ready_next = (next_random() % 100) < ready_percent;
-    else
-      ready_next = 1'b1;
-    bb_ready = ready_next;
-    bb_frame = (next_frame_edge == core_edges + 1);
-    if (bb_frame && next_frame_aligns) begin
-      frame_edge = core_edges + 1;
-      for (int lane = 0; lane < LANES; lane++)
-        frame_lane_edge[lane] = lane_edge(lane);
-      position = 0;
-      first_transfer_edge = -1;
-      last_transfer_edge = -1;
-      reads_expected = 1'b1;
-      for (int lane = 0; lane < LANES; lane++)
-        lane_c_known[lane] = 1'b0;
-      c_disagree = 1'b0;
-      regions.delete();
+      if (ready_hold_low)
+        ready_next = 1'b0;
+      else if (ready_random)
+        ready_next = (next_random() % 100) < ready_percent;
+      else
+        ready_next = 1'b1;
+      bb_ready = ready_next;
+      bb_frame = (next_frame_edge == core_edges + 1) || frame_held;
+      if (bb_frame && next_frame_aligns && !frame_held) begin
+        frame_edge = core_edges + 1;
+        for (int lane = 0; lane < LANES; lane++)
+          frame_lane_edge[lane] = lane_edge(lane);
+        position = 0;
+        first_transfer_edge = -1;
+        last_transfer_edge = -1;
+        reads_expected = 1'b1;
+        for (int lane = 0; lane < LANES; lane++)
+          lane_c_known[lane] = 1'b0;
+        c_disagree = 1'b0;
+        regions.delete();
+      end
+
+      if (core_rst_n === 1'b1 && bb_valid === 1'b1 && ready_next)
+        handle_transfer(int'(bb_lane), bb_data);
+      hold_pending = (core_rst_n === 1'b1 && bb_valid === 1'b1 && !ready_next);
+      held_data = bb_data;
+      held_lane = bb_lane;
     end
-
-    if (core_rst_n === 1'b1 && bb_valid === 1'b1 && ready_next)
-      handle_transfer(int'(bb_lane), bb_data);
-    hold_pending = (core_rst_n === 1'b1 && bb_valid === 1'b1 && !ready_next);
-    held_data = bb_data;
-    held_lane = bb_lane;
   end
 
   always @(posedge core_clk) begin
@@ -1570,6 +1586,92 @@ module fribourg_ddc_tb;
     steps::check_sticky(0, 0, 0, "after the lane resets");
   endtask
 
+  // Every column and address is written with its lane's own words and read back: the reads run for more than
+  // 256 ticks, so the address W0 + s - D passes every entry of each SRAM behind the writer. Each lane is also
+  // reset three times, 85 ticks apart, so that the address of its rejoin write takes both values of every bit
+  // that a step of 85 or 170 turns over, the top bit among them.
+  //
+  // A lane's writes must also keep their order while a read holds its column. With frames at phase 7, lane 1's
+  // words reach its column in phase 1 of a tick, and while it rejoins a zero write is due in phase 0. For each
+  // of its resets the stream is held from the offer of lane 0's word two ticks before its first word, which
+  // leaves lane 1's next read at the head of the pending reads behind a full FIFO, and one word is let go in
+  // phase 30 of the tick before: that read then holds the column in phase 1, the zero waits, the word arrives
+  // behind it and must still be written after the zero, on W0 + s.
+  localparam int SWEEP_TICKS = 264;
+  localparam int ORDER_PHASE = 7;
+
+  // The scheduler's phase in the cycle that the last core edge began.
+  function automatic int tick_phase();
+    return int'((core_edges - frame_edge - 1) % TICK);
+  endfunction
+
+  task automatic read_in_phase_one(input longint target_tick);
+    while (tick_now() < target_tick - 2)
+      @(posedge core_clk);
+    do begin
+      @(posedge core_clk);
+      #1ps;
+    end while (!(bb_valid === 1'b1 && bb_lane === 3'd0));
+    ready_hold_low = 1'b1;
+    while (!(tick_now() == target_tick - 1 && tick_phase() == TICK - 2))
+      @(posedge core_clk);
+    ready_hold_low = 1'b0;
+    @(posedge core_clk);
+    ready_hold_low = 1'b1;
+    repeat (4)
+      @(posedge core_clk);
+    ready_hold_low = 1'b0;
+  endtask
+
+  task automatic sweep_lane(input int lane, input longint first_tick);
+    for (int round = 0; round < 3; round++) begin
+      while (tick_now() < first_tick + 4 + 2 * lane + 85 * round)
+        @(posedge core_clk);
+      steps::restart_lane(lane, 8, 20);
+      // the first word after the reset reaches the column three ticks after the release
+      if (lane == 1)
+        read_in_phase_one(tick_now() + 3);
+    end
+  endtask
+
+  task automatic run_buffer_sweep();
+    longint first_tick;
+    two_phases = 1'b1;
+    steps::start("top_workload", 4, no_delays, ORDER_PHASE);
+    first_tick = tick_now();
+    fork
+      sweep_lane(0, first_tick);
+      sweep_lane(1, first_tick);
+      sweep_lane(2, first_tick);
+      sweep_lane(3, first_tick);
+      sweep_lane(4, first_tick);
+      sweep_lane(5, first_tick);
+      sweep_lane(6, first_tick);
+      sweep_lane(7, first_tick);
+    join
+    while (tick_now() < first_tick + SWEEP_TICKS)
+      @(posedge core_clk);
+    steps::check_sticky(0, 0, 0, "after the sweep");
+    note($sformatf("reads from tick %0d to %0d, three resets of every lane", first_tick, tick_now()));
+  endtask
+
+  // A rejoining lane whose first word reaches its column in the cycle of a tick, in which a zero write is also
+  // due: the word must land on W0 + s and the lane's writes go on from there (Plan, section Jitter buffer). With
+  // frames at phase 8 the odd lanes' words arrive in phase 0, and those four lanes are reset.
+  task automatic run_rejoin_on_tick();
+    two_phases = 1'b1;
+    steps::start("top_workload", 4, no_delays, ORDER_PHASE + 1);
+    fork
+      steps::restart_lane(1, 8, 20);
+      steps::restart_lane(3, 8, 20);
+      steps::restart_lane(5, 8, 20);
+      steps::restart_lane(7, 8, 20);
+    join
+    wait_lane_edge(1, (72 + 8) * WORD_EDGES);
+    steps::wait_ticks(4);
+    steps::check_sticky(0, 0, 0, "after the rejoins");
+  endtask
+
   // Lane 3 is held in reset for about 2 us. A frame in the middle of the outage finds its pointer in place,
   // because the zero fill keeps it moving, and the lane comes back in its old place.
   task automatic run_outage();
@@ -1671,11 +1773,13 @@ module fribourg_ddc_tb;
       end
     join_none
 
-    // after the fill nothing is read
+    // after the fill nothing is read, and frames three ticks apart find every pointer stepping on W0 + s
     gaps_allowed = 1'b1;
     steps::wait_ticks(256 + 3);
     reads_expected = 1'b0;
     $display("FIGURE idle_from_ns %0.1f", now_ns());
+    steps::frame_at(5, 1'b0);
+    steps::frame_at(5, 1'b0);
     wait_lane_edge(0, (leave - 1) * WORD_EDGES + 9);
     $display("FIGURE idle_to_ns %0.1f", now_ns());
 
@@ -1702,6 +1806,7 @@ module fribourg_ddc_tb;
     if (c_disagree)
       fail("the lanes do not line up after the wake");
     steps::wait_ticks(8);
+    steps::check_sticky(0, 0, 0, "after the wake");
   endtask
 
   // With the smallest delay sum, a lane that falls two or three words behind meets the reader: its reads
@@ -1752,8 +1857,10 @@ module fribourg_ddc_tb;
     steps::check_sticky(0, 0, 0, "after the realign");
   endtask
 
-  // A core reset alone: nothing leaves while it is held, a frame on the first edge that counts after it
-  // aligns again, and every lane's words come back in order. The first reads return what the buffer kept.
+  // A core reset alone, held for three word periods: nothing leaves while it is held, and bb_frame and bb_ready
+  // are ignored. Every lane keeps its word and drops the later ones (DROP). bb_frame is held high from inside the
+  // reset, so the first edge that counts after the release records, and the first word leaves exactly 8 cycles
+  // after it. Every lane's words come back in order; the first reads return what the buffer kept.
   task automatic run_core_reset();
     longint release_edge;
     two_phases = 1'b1;
@@ -1763,13 +1870,21 @@ module fribourg_ddc_tb;
     core_rst_n = 1'b0;
     core_reset_edges = 0;
     reads_expected = 1'b0;
-    repeat (40) @(negedge core_clk);
+    ready_random = 1'b1;
+    ready_percent = 50;
+    repeat (88) @(negedge core_clk);
+    frame_held = 1'b1;
+    repeat (10) @(negedge core_clk);
+    ready_random = 1'b0;
     core_rst_n = 1'b1;
     release_edge = core_edges;
     lock_each = 1'b1;
     c_bounded = 1'b0;
     next_frame_aligns = 1'b1;
     next_frame_edge = release_edge + 3;
+    while (core_edges < release_edge + 2)
+      @(posedge core_clk);
+    frame_held = 1'b0;
     while (core_edges < release_edge + 4)
       @(posedge core_clk);
     next_frame_edge = -1;
@@ -1778,6 +1893,10 @@ module fribourg_ddc_tb;
     for (int lane = 0; lane < LANES; lane++)
       steps::add_region(lane, -1000, delay[lane] + 1, KIND_ANY, 0);
     steps::wait_locked(delay[0] + 40, "after the core reset");
+    if (first_transfer_edge != frame_edge + 8)
+      fail($sformatf("the first word after the core reset left %0d cycles after the frame, expected 8",
+                     first_transfer_edge - frame_edge));
+    steps::check_lanes_status(8'hFF);
     for (int lane = 0; lane < LANES; lane++)
       if (lane_c[lane] - lane_c[0] > 1 || lane_c[0] - lane_c[lane] > 1)
         fail($sformatf("lane %0d is %0d words away from lane 0 after the core reset", lane, lane_c[lane] - lane_c[0]));
@@ -2021,11 +2140,18 @@ module fribourg_ddc_tb;
   // frame_align           frames swept across the lanes' capture point, lane and playout delays (R3, R10)
   // lane_reset_handshake  lane resets at each phase of the word handshake, whole words or none (R4, S4)
   // outage                lane reset of about 2 us, zeros while held off, rejoin in place (R6, S5)
-  // idle                  lanes and top idle, zero fill, no reads, wake without old samples (R6, S6)
+  // idle                  lanes and top idle, zero fill, no reads, frames in full idle compare only, wake
+  //                       without old samples (R6, S6)
   // underflow             smallest delay and a late lane: zeros, UNDERFLOW and DRIFT (R6)
-  // core_reset            core reset alone in traffic, frame on the first edge that counts, held words taken
+  // core_reset            core reset alone in traffic for three words, frames and ready ignored in it, frame on
+  //                       the first edge that counts, held words taken, DROP in every lane
   // ring_reset            ring reset alone in traffic, defaults read back, settings applied again
   // ring_access           top and lane registers over the ring, BADADDR, BUSY, pass-through (S3)
+  // test_mode             scan load, capture with every reset held and unload, first access after each reset
+  //                       through its bypass, every node on scan_clk
+  // buffer_sweep          every address of every column written and read back, three resets of each lane, a
+  //                       rejoin behind a read of its column
+  // rejoin_on_tick        rejoining words that arrive in the cycle of the tick's zero write
   initial begin : dispatch
     real period_ns;
     if ($value$plusargs("test=%s", test_name) == 0)
@@ -2052,28 +2178,98 @@ module fribourg_ddc_tb;
       "ring_reset":           run_ring_reset();
       "ring_access":          run_ring_access();
       "test_mode":            run_test_mode();
+      "buffer_sweep":         run_buffer_sweep();
+      "rejoin_on_tick":       run_rejoin_on_tick();
       default:                fail($sformatf("no run named %s", test_name));
     endcase
     $display("BENCH PASS");
     $finish;
   end
 
-  // Test mode alone: ring_clk stopped at the pin and every clock taken from scan_clk, so a packet comes back
-  // only if every node, in the top and in each lane, is clocked through its clock mux.
+
+  // Test mode: ring_clk stopped at the pin, every clock taken from scan_clk and every reset passed straight
+  // through its reset_sync. The chains are loaded and unloaded around one capture with every reset held, which
+  // leaves the ring and the stream at their reset values. After the release a packet on the first edge is served,
+  // and a frame on the first edge after the core release records: lane 0's read of tick 0 is on bb_data 8 cycles
+  // after it, and the others follow in lane order, 4 cycles apart. The lanes stay in reset, so their columns hold
+  // zero fills and words not yet written, and only the stream's timing and lanes are checked. Packets then come
+  // back from every lane's node only if each is clocked through its clock mux. The RTL has no chains (layout
+  // stitches them), so scan_out is left to the scan shift test.
+  localparam int SCAN_CYCLES = 48;
+
   task automatic run_test_mode();
-    int taps;
+    int     taps;
+    int     first;
+    int     addrs[$];
+    int     datas[$];
+    longint cycle;
+    int     seen;
 
     test_run = 1'b1;
+    stream_by_run = 1'b1;
+    release_hold = 0;
+    bb_ready = 1'b1;
+    bb_frame = 1'b0;
     ring_defaults();
-    repeat (3) @(negedge ring_clk);
-    ring_release_request = 1'b1;
-    while (ring_rst_n !== 1'b1)
+
+    // load, capture with every reset held, unload
+    repeat (2) @(negedge ring_clk);
+    scan_enable = 1'b1;
+    repeat (SCAN_CYCLES) begin
+      scan_pattern = 4'(next_random());
       @(negedge ring_clk);
+    end
+    scan_enable = 1'b0;
+    @(negedge ring_clk);
+    if (ring_out !== 9'h000 || bb_valid !== 1'b0)
+      fail($sformatf("the capture with every reset held left ring_out at %03h and bb_valid at %b", ring_out,
+                     bb_valid));
+    scan_enable = 1'b1;
+    repeat (SCAN_CYCLES) begin
+      scan_pattern = 4'(next_random());
+      @(negedge ring_clk);
+    end
+    scan_enable = 1'b0;
+    scan_pattern = 4'b0000;
+    repeat (4) @(negedge ring_clk);
+
+    // ring release with a packet for the top's node whose first symbol is sampled on the first edge after it
+    ring_controller::ring_send(1'b0, TOP_HOP, TOP_PLAYOUT, 0, first);
+    ring_release_request = 1'b1;
+    ring_controller::ring_wait(first);
+    if (packet_lost[first % PACKET_SLOTS] || packet_status[first % PACKET_SLOTS] != ACK ||
+        packet_reply_data[first % PACKET_SLOTS] != 16'h0010)
+      fail($sformatf("the packet on the first edge after the ring release gave %04h with status %0d, lost %0d",
+                     packet_reply_data[first % PACKET_SLOTS], packet_status[first % PACKET_SLOTS],
+                     packet_lost[first % PACKET_SLOTS]));
+
+    // ENABLE, taken by the core copies while the core is still in reset
+    addrs.push_back(TOP_CTRL);
+    datas.push_back(ENABLE);
+    ring_controller::top_apply(addrs, datas, "ENABLE in test mode");
+
+    // core release and a frame in the same cycle, so that the first edge after the release samples both
     @(negedge ring_clk);
     core_rst_n = 1'b1;
-    repeat (4) @(negedge ring_clk);
-    read_check(TOP_HOP, TOP_PLAYOUT, 16'h0010);
-    ring_controller::run_batch("top node in test mode");
+    bb_frame = 1'b1;
+    @(negedge ring_clk);
+    bb_frame = 1'b0;
+    seen = 0;
+    for (cycle = 1; cycle < 7 + 4 * LANES; cycle++) begin
+      @(negedge ring_clk);
+      if (bb_valid === 1'b1) begin
+        if (cycle != 7 + 4 * seen || bb_lane !== 3'(seen))
+          fail($sformatf("lane %0d's word left %0d cycles after the frame, expected lane %0d after %0d", bb_lane,
+                         cycle + 1, seen, 8 + 4 * seen));
+        seen++;
+      end else if ($isunknown(bb_valid)) begin
+        fail("bb_valid is unknown after the core release in test mode");
+      end
+    end
+    if (seen != LANES)
+      fail($sformatf("%0d words of the first tick left after the frame in test mode", seen));
+
+    // every lane's node
     ring_controller::read_register(0, 'h08, taps);
     for (int lane = 0; lane < LANES; lane++) begin
       read_check(lane, 'h08, taps);

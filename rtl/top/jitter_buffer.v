@@ -69,8 +69,10 @@ module jitter_buffer (
         end else begin
           word_pending <= word_in || (word_pending && !word_go);
           zero_pending <= zero_in || (zero_pending && !zero_go);
+          // A zero and a word that come in together: the zero is the tick's, which the rejoining
+          // word follows, so that the word lands on W0 + s.
           if (zero_in) begin
-            zero_first <= 1'b0;
+            zero_first <= word_in;
           end else if (word_in && zero_pending && !zero_go) begin
             zero_first <= 1'b1;
           end

@@ -409,8 +409,99 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - bumps over 16 um pads: VDD 2.19% passes, VSS 2.47% fails against 2.25%
+   * - ``equiv-lane-1``
+     - 6824a43
+     - equivalence, lane
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - EQUIVALENT with unknowns free (golden_x free), about 20 s; the reference lists no open value
+   * - ``function-lane-1``
+     - 6824a43
+     - sign-off, lock design bench coverage mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane bench 16 of 16, coverage 100% and 99.8%, mutants 28 of 30 and 19 of 20
+   * - ``top-ir-2``
+     - d4cdc11, floorplan of 089951d, old tree
+     - sign-off, ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - M8 and M9 straps of 2 um, M9 in pairs under each pad: VDD 1.17%, VSS 1.16%
+   * - ``top-cts-14`` to ``top-cts-17``
+     - d4cdc11
+     - route (trials)
+     - +40.9 (17)
+     - 0
+     - +10.4 (17)
+     - 0
+     - n/a
+     - drawn core_clk trunk: mean 390.9, 450.0, 354.1, 353.9 ps (runs/top_clock_tree.rst); 17 meets insertion, skew and the SRAM schedule
+   * - ``top-cts-18``
+     - d4cdc11, flow 9386e07
+     - route (trial)
+     - +42.1
+     - 0
+     - +13.2
+     - 0
+     - n/a
+     - scan_clk tree kept from repair: 16.8 ps apart at the lanes' pins (128.1 ps in 17)
+   * - ``trunk-review-1``
+     - d4cdc11, on the tree of top-cts-17
+     - OpenSTA read, func and shift, SS and FF
+     - n/a
+     - n/a
+     - +20.7 (SRAM input, FF)
+     - n/a
+     - n/a
+     - core_clk 316.7 to 380.3 ps; design review, core_clk trunk
+   * - ``eco-1``, ``eco-2``, ``eco-bad-1``
+     - d4cdc11, on top-route-4
+     - ECO stage, old and new
+     - n/a
+     - n/a
+     - +22.39 (scan_in, SS)
+     - n/a
+     - n/a
+     - ECO aimed at OpenSTA's figures: 12 buffers against 11; bad inputs stop the stage (runs/eco.rst)
+   * - ``benches-8`` to ``benches-10``
+     - 6824a43
+     - sign-off, bench checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - new runs for the survivors, resets and meetings; lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20; rejoin_on_tick fails (runs/benches.rst)
+   * - ``benches-11``
+     - f5f2b45
+     - sign-off, lock design bench coverage mutants (top)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - column mended: bench 24 of 24 with rejoin_on_tick, mutants 28 of 30 and 20 of 20, coverage 97.8% and 96.0%
+   * - ``handoff-1``, ``handoff-bad-1``
+     - d4cdc11, on top-route-4
+     - hand-off views and read-back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - read-back passes in 199 s at two threads; five damaged views rejected (runs/handoff.rst)
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
-``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``.
+``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``, ``eco.rst``,
+``handoff.rst``.

@@ -499,9 +499,72 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - read-back passes in 199 s at two threads; five damaged views rejected (runs/handoff.rst)
+   * - ``signoff-lane-6``
+     - 6824a43 (release f5f2b45), clean build
+     - sign-off
+     - +24.2 (FF)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 26 passed; IR 0.40%; 21.19 mW; mutants 30 of 30 and 19 of 20
+   * - ``signoff-top-6``
+     - f5f2b45, clean build
+     - sign-off
+     - +40.3 (FF)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF OPEN fribourg_ddc, 27 passed, constrained open on the two tool rows; IR 1.16%; 240.91 mW
+   * - ``release-lane-1``
+     - f5f2b45
+     - sign-off, release bars
+     - +24.2 (FF)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 27 passed; the top's release run was not made
+   * - ``flat-4``
+     - f5f2b45, on signoff-lane-6 and signoff-top-6
+     - flat timing, OpenSTA
+     - +24.34 (func SS)
+     - 0
+     - -5.88 (shift FF)
+     - n/a
+     - n/a
+     - FAIL: func passes; shift misses hold on two chain heads in lane 0 (-2.74 ps SS, -5.88 ps FF)
+   * - ``layout-checks-4``, ``-5``
+     - f5f2b45
+     - own layout checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS both: core_clk mean 344.2 ps, skew 57.2 ps; SRAM within 18.3 ps; hold buffers 0.61% and 1.07%
+   * - ``scan-5``
+     - f5f2b45, sign-off's netlists
+     - scan shift
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS lane, top and hierarchy (78,479 scan flops); bad cases rejected
+   * - ``handoff-2``, ``pictures-2``
+     - f5f2b45
+     - hand-off views, pictures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - read-back PASS after the pin tables were written again; pictures of the release layouts
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``, ``eco.rst``,
-``handoff.rst``.
+``handoff.rst``, ``release_1_0.rst``.

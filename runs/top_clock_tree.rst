@@ -1,6 +1,6 @@
-=============
+==============
 Top clock tree
-=============
+==============
 
 The top's tree stage was tried on the placed top of RTL d4cdc11 in a scratch build, one
 change at a time, and each result was read at the stage's own report (placement estimate,
@@ -136,7 +136,7 @@ put at the ``lane_rst_n`` pins on the south edge (y = 4 um); their leaves came i
 490 um, 215 ps below a gate at 224 ps), which gave 440 ps.
 
 Drawn trunk (``top-cts-14`` to ``top-cts-17``)
-=============================================
+==============================================
 
 The trunk is now drawn by ``flow/fribourg_ddc/trunk.tcl``: the mux under the pin with one root
 buffer, a binary tree of equal arms over the eight lane columns along the band above the SRAMs

@@ -11,8 +11,11 @@ and for tools that read the top's lanes as blocks. The ports and their
 behaviour are specified in Interface, and the floorplan and clocking in Plan,
 sections Floorplan and Clocks.
 
-The figures below come from the layouts named in the tables. We give the state
-of sign-off first, because the top is not signed off.
+The figures below come from the layouts named in the tables, which for release
+1.0 are those of ``signoff-lane-6`` and ``signoff-top-6`` (``runs/release_1_0.rst``).
+Where a table names an earlier run, its figure comes from the layout before
+release 1.0. We give the state of sign-off first, because the top is not signed
+off.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -22,15 +25,16 @@ of sign-off first, because the top is not signed off.
      - Verdict
      - Run
    * - ``ddc_lane``
-     - SIGNOFF PASS, 27 checks
-     - ``signoff-lane-5`` on ``lane-route-4``
+     - SIGNOFF PASS, 26 checks, and PASS under the release bars
+     - ``signoff-lane-6``, ``release-lane-1`` (release 1.0)
    * - ``fribourg_ddc``
-     - SIGNOFF FAIL on the static drop, constrained open (a fault of the
-       command), 27 checks pass
-     - ``signoff-top-5`` on ``top-route-4`` with its ECO stage
+     - SIGNOFF OPEN: 27 checks pass, constrained open on its two 'tool:' rows
+       (a fault of the command in the top's shift mode)
+     - ``signoff-top-6`` (release 1.0)
    * - Both levels timed as one design
-     - flat timing PASS in func and shift at SS and FF
-     - ``flat-3``
+     - flat timing PASS in func mode at SS and FF; FAIL in shift mode on two
+       scan chain heads in lane 0 (-2.74 ps at SS, -5.88 ps at FF)
+     - ``flat-4`` (release 1.0)
 
 Outlines
 ========
@@ -73,17 +77,17 @@ cells.
      - ``fribourg_ddc``
      - Run
    * - Utilization (specification 58% and 52%)
-     - 58.3%
+     - 58.0%
      - 52.2%
-     - ``layout-checks-2``, ``layout-checks-3``
+     - ``layout-checks-4``, ``layout-checks-5``
    * - Channels between lanes (at most 12 um)
      - none
      - 11.66 um
-     - ``layout-checks-3``
+     - ``layout-checks-5``
    * - Cells placed
-     - 36,738
-     - 21,372 of the top's own
-     - ``layout-checks-2``, ``layout-checks-3``
+     - 36,530
+     - 20,797 of the top's own
+     - ``signoff-lane-6``, ``signoff-top-6``
 
 Every macro in the top, lanes and SRAMs alike, stands in orientation R0 and is
 fixed. Lane L and its
@@ -184,11 +188,11 @@ and the four scan chains hop from lane to lane in a straight line.
 Supply
 ======
 
-The plan feeds each rail at bump sites on a 50 um pitch on M9, the two rails'
-sites 25 um apart in both directions. The plan gives no pad size, so we take
-each bump as a 16 um pad over the M9 metal of its rail, and the static drop
-check feeds each site at points 4 um apart along that metal
-(``flow/fribourg_ddc/bump_sources.py``). A single point per site crowds a
+The plan feeds each rail at bump sites on a 50 um pitch on M9. The two rails'
+sites stand 25 um apart in y and 12.5 um apart in x, each over a pair of its
+rail's M9 straps. The plan gives no pad size, so we take each bump as a 16 um
+pad over both straps of the pair, and the static drop check feeds each site at
+five points 4 um apart along each strap (``flow/fribourg_ddc/bump_sources.py``). A single point per site crowds a
 bump's whole current into one spot of the strap and overstates the drop. The
 chip's own pad size and bump map replace this model.
 
@@ -201,13 +205,13 @@ chip's own pad size and bump map replace this model.
      - Site y (um)
      - Feed points per site
    * - VDD
-     - 8.68 + 50i, i = 0 to 15
+     - 20.58 + 50i, i = 0 to 15
      - 25, 75, 125, 175, 225
-     - 5, along one M9 strap
+     - 10, five along each strap of the pair at x - 3 and x + 3
    * - VSS
-     - 31.08 + 50i, i = 0 to 14, and 756.08
+     - 33.08 + 50i, i = 0 to 14, and 758.08
      - 50, 100, 150, 200, 250
-     - 5, along one M9 strap
+     - 10, five along each strap of the pair at x - 3 and x + 3
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -241,15 +245,15 @@ chip's own pad size and bump map replace this model.
      - across the top, meeting the lanes' M6 pins
    * - M8
      - horizontal
-     - 1.6
-     - 25
-     - across the top
+     - 2.0
+     - 12.5
+     - across the top, VDD at y = 9.08 + 12.5k um, VSS at y = 6.08 + 12.5k um
    * - M9
      - vertical
-     - 1.6
-     - 25
-     - across the top, every strap a supply pin (31 per rail), VDD at
-       x = 8.68 + 25k um, VSS at x = 6.08 + 25k um
+     - 2.0
+     - two straps in every 25
+     - across the top, every strap a supply pin (62 per rail), VDD at
+       x = 17.58 and 23.58 + 25k um, VSS at x = 5.08 and 11.08 + 25k um
 
 The SRAMs join the grid from M5 onto their M4 pins. The specification's 3%
 static drop per rail is shared between the levels because their drops add.
@@ -271,22 +275,17 @@ includes the SRAMs is an estimate.
    * - ``ddc_lane``
      - 0.75%
      - the lane's M6 pins
-     - 0.36% (2.53 mV)
-     - ``signoff-lane-5``
+     - 0.40% (2.80 mV)
+     - ``signoff-lane-6``
    * - ``fribourg_ddc``
      - 2.25%
-     - each bump as one point on its M9 strap
-     - VDD 3.69% (25.8 mV, in ``u_lane7``), VSS 3.41% (23.9 mV, in
-       ``u_lane1``), **miss**
-     - ``signoff-top-5``
-   * - ``fribourg_ddc``
-     - 2.25%
-     - each bump over a 16 um pad along its M9 strap
-     - VDD 2.19% (15.3 mV), VSS 2.47% (17.3 mV, in ``u_lane1``), **miss**
-     - ``signoff-top-ir-1``
+     - each bump over a 16 um pad on its pair of M9 straps
+     - 1.16% (8.12 mV)
+     - ``signoff-top-6``
 
-Sign-off reads the top's grid flat with the lanes' grids in it, and its worst
-points lie inside lanes.
+The top's analysis stops at the lanes' pins: each lane enters it as one load
+with its sign-off power, fed through its M6 pin shapes from the top's M7. The
+lane's own grid is judged in the lane's run, against its 0.75%.
 
 Clocks
 ======
@@ -337,48 +336,44 @@ width Y centred on X, measured from the top's pin.
      - Run
    * - ``lane_clk_L``
      - 8,335 per lane, from the top pin
-     - means 595.0 to 597.2, skew 17.9
-     - ``layout-checks-3``
-   * - ``lane_clk_L``
-     - the same, timed flat in OpenSTA
-     - means 585.9 to 588.3, skew 17.5
-     - ``flat-3``
+     - means 579.4 to 581.6, skew 14.8
+     - ``layout-checks-5``
    * - ``lane_clk_L``
      - the top's wire from its pin to the lane pin
-     - 36.3 to 38.5
-     - ``layout-checks-3``
+     - 36.4 to 38.6
+     - ``layout-checks-5``
    * - ``lane_clk``
      - 8,335, from the lane pin (lane alone)
-     - mean 558.7, skew 17.9
-     - ``layout-checks-2``
+     - mean 543.0, skew 14.8
+     - ``layout-checks-4``
    * - ``core_clk``
-     - 3,736 off the schedule
-     - mean 411.4 (369.3 to 418.1), skew 48.8, **miss**
-     - ``layout-checks-3``
+     - 3,736 off the schedule, through the drawn trunk
+     - mean 344.2 (316.6 to 373.8), skew 57.2
+     - ``layout-checks-5``
    * - ``core_clk``
-     - the same, in sign-off's extraction
-     - mean 417.8
-     - ``signoff-top-5``, ``flat-3``
+     - the same, in sign-off's extraction (mean at SS)
+     - 346.4
+     - ``signoff-top-6``
    * - ``ring_clk``
      - 8,109, lanes included
-     - mean 551.2 (515.9 to 564.0), skew 48.1
-     - ``layout-checks-3``
+     - mean 588.6 (532.3 to 703.0), skew 170.6
+     - ``layout-checks-5``
    * - ``ring_clk``
      - the eight lane pins
-     - 363.5 to 401.7
-     - ``layout-checks-3``
+     - 379.3 to 434.7
+     - ``layout-checks-5``
    * - ``scan_clk``
      - 78,661, lanes included
-     - mean 956.7 (723.3 to 1,291.2)
-     - ``layout-checks-3``
+     - mean 722.7 (561.3 to 1,058.7)
+     - ``layout-checks-5``
    * - ``scan_clk``
      - the eight lane pins
-     - 630.5 to 682.0
-     - ``layout-checks-3``
+     - 437.5 to 450.8
+     - ``layout-checks-5``
    * - ``scan_clk``
      - the top's own scan flops
-     - mean 825.5
-     - ``flat-2``
+     - mean 661.9
+     - ``flat-4``
 
 The ``layout-checks`` runs read the router's extraction, and the ``flat`` and
 ``signoff`` runs read sign-off's extraction in OpenSTA. The two differ by a
@@ -792,33 +787,26 @@ Every row of ``signoff/pending``:
      - Sign-off takes one Liberty view per corner for a macro in every mode,
        and the lane's is its func view, so the top's shift mode sees the
        lanes' 16 lane_clk and ring_clk pins without a clock. Flat shift-mode
-       timing stands in (``flat-3``, PASS).
+       timing stands in (``flat-4``, see the next rows).
    * - ``early/fribourg_ddc:constrained:input_delay/shift``
      - tool
      - Same cause, ``lane_clk_0`` to ``lane_clk_7`` and ``ring_clk`` count as
        data inputs of the lanes (9 inputs). Flat shift-mode timing stands in.
    * - ``fribourg_ddc:constrained:clock/shift``
      - tool
-     - The same fault in the whole run (``signoff-top-5``). Flat shift-mode
-       timing stands in.
+     - The same fault in the whole runs (``signoff-top-5``,
+       ``signoff-top-6``). Flat shift-mode timing stands in.
    * - ``fribourg_ddc:constrained:input_delay/shift``
      - tool
-     - The same fault in the whole run. Flat shift-mode timing stands in.
-   * - ``own/clock_conformance:fribourg_ddc:core_clk``
+     - The same fault in the whole runs. Flat shift-mode timing stands in.
+   * - ``own/flat_timing:fribourg_ddc:shift``
      - miss
-     - core_clk insertion, table Measured arrivals at SS, against
-       350 +- 40 ps. The trunk after the clock mux has single-fanout stages
-       that every register shares, and seven tree trials (``top-cts-7`` to
-       ``top-cts-13``) gave 416 to 449 ps at the tree stage.
-   * - ``fribourg_ddc:ir:drop/VSS``
-     - miss
-     - VSS drop, table Static drop, against 2.25%. Wider M8 and M9 straps or
-       more bumps per rail are the next step.
-   * - ``limits-planned-cells``
-     - open
-     - The lane has 34,522 cells against the specification's 27,000 and the
-       top 15,352 of its own against 12,000 (``signoff-lane-5``,
-       ``signoff-top-5``). TAPS = 12 is the nearest setting.
+     - Flat timing in shift mode misses hold on two scan chain heads in lane 0,
+       ``scan_in[3]`` into ``u_lane0``, by -2.74 ps at SS and -5.88 ps at FF
+       (``flat-4``). The ECO stage aims at these inputs through the lane's
+       shift view, which reads them about 20 ps better. Until the next layout,
+       the chip's shift timing should add at least 6 ps of hold on
+       ``scan_in[0]`` to ``scan_in[3]`` at the top's pins.
 
 Hand-off views
 ==============

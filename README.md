@@ -29,7 +29,7 @@ row names another.
   made in this pass (it takes over two hours).
 - Flat timing across the hierarchy passes in func mode and **fails in shift mode** on two scan chain heads in
   lane 0, by -2.74 ps at SS and -5.88 ps at FF (flat-4); it stands in `signoff/pending`.
-- Scan shift, idle power and the layout targets pass (scan-5, power-3, layout-checks-4 and 5).
+- Scan shift, the lane's idle power and the layout targets pass (scan-5, power-3, layout-checks-4 and 5); the routed top's idle power run had not ended when this was written.
 
 The RTL changed twice after the freeze at d4cdc11, each change named with its cause in the commit: the lane's
 capture and sequencer lost their open values (the equivalence reference's findings, 6824a43), and the jitter
@@ -62,7 +62,7 @@ rejoin_on_tick, f5f2b45).
 | ring_clk and scan_clk to every lane | balanced | ring_clk 55.4 ps and scan_clk 13.3 ps apart across the lane pins | layout-checks-5 |
 | Hold-buffer area | under 8% (lane), 10% (top) | 0.61%, 1.07% | layout-checks-4, layout-checks-5 |
 | SLVT share | at most 35% of cells | 4.1% (lane), 1.7% (top) | layout-checks-4, layout-checks-5 |
-| Idle over full-load power | at most 15% | routed lane 7.2% (1.246 mW over 17.198 mW at SS, sign-off's netlist and SPEF); routed top: see `runs/release_1_0.rst` | power-3 |
+| Idle over full-load power | at most 15% | routed lane 7.2% (1.246 mW over 17.198 mW at SS, sign-off's netlist and SPEF); the routed top's run had not ended at this record, and its last figure is 9.2% on the layout before the release (power-2) | power-3 |
 | Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.40%, top 1.16%, each bump fed over a 16 um pad on its pair of M9 straps | signoff-lane-6, signoff-top-6 |
 | Equivalence | netlists equal to the RTL | sign-off's equivalence passes at both levels; the lane's own proof runs with unknowns free | signoff-lane-6, signoff-top-6, equiv-lane-1 |
 | Bench mutants | 26 of 30 and 14 of 20 at each level | lane 30 of 30 and 19 of 20 (100%, 95%), top 28 of 30 and 20 of 20 (93.3%, 100%) caught | signoff-lane-6, signoff-top-6 |

@@ -30,14 +30,32 @@ fribourg_ddc_LAYOUT_ENV    := LANE_VIEWS=$(LANE_VIEWS)
 fribourg_ddc_LAYOUT_INPUTS := $(LANE_VIEWS)/ddc_lane.lef $(LANE_VIEWS)/ddc_lane_SS.lib
 $(BUILD)/fribourg_ddc/floorplan/inputs.md5: $(LANE_VIEWS)/views.log
 
+# EXTRACTION
+# Each routed level is extracted again as sign-off extracts it (flow/common/extract.tcl), since
+# the router's own extraction read the top's scan_clk tree 19 ps faster at FF (extract-1). The
+# ECO's targets and the lane's timing views read this SPEF; the kit's rules have one corner.
+EXTRACT_VERSION  = $(shell $(OPENROAD) -version 2>/dev/null)
+$(BUILD)/%/extract/inputs.md5: $(BUILD)/%/route/route.log FORCE
+	$(call content_stamp,$(BUILD)/$*/route/$*.def flow/common/extract.tcl flow/$*/setup.tcl $($*_LAYOUT_INPUTS) \
+	  $(ASAP7)/setRC.tcl $(ASAP7)/rcx_patterns.rules,extract $(OPENROAD) $(EXTRACT_VERSION))
+
+$(BUILD)/%/extract/route.spef: $(BUILD)/%/extract/inputs.md5
+	@echo "extraction of $* in $(@D)"
+	@rm -f $@
+	@DESIGN=$* DEF=$(BUILD)/$*/route/$*.def SPEF=$@ $($*_LAYOUT_ENV) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 20 $(@D)/extract.log >&2; echo "extraction of $* failed: $(@D)/extract.log" >&2; exit 1; }
+
+.PRECIOUS: $(BUILD)/%/extract/route.spef $(BUILD)/%/extract/inputs.md5
+
 # ECO
 # Each level's ECO mends the endpoints that OpenSTA, sign-off's timer, reads under the ECO's hold
-# margin on the routed netlist and the route stage's SPEF, because the router's own timer adds a
+# margin on the routed netlist and sign-off's extraction of it, because the router's own timer adds a
 # crosstalk delay that sign-off does not count. The targets step shares the ECO's stamp. Its
 # corners run side by side, one session each, and the last to end writes eco/targets.tsv.
 ECO_CORNERS          := SS FF
 ECO_TARGETS_SETTINGS  = $(STA) $(shell $(STA) -version) $(ECO_CORNERS)
-eco_targets_inputs    = flow/common/eco_targets.tcl $(BUILD)/$(1)/route/$(1).v
+eco_targets_inputs    = flow/common/eco_targets.tcl $(BUILD)/$(1)/route/$(1).v $(BUILD)/$(1)/extract/route.spef
 ddc_lane_ECO_INPUTS  := $(call eco_targets_inputs,ddc_lane)
 
 # The top's ECO is timed in shift mode with the lane's shift views.

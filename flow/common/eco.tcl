@@ -43,9 +43,9 @@ read_constraints $eco_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The route stage's extraction, read at each corner as that stage reads it.
+# Sign-off's extraction of the routed layout (flow/common/extract.tcl), read at each corner.
 foreach corner $eco_corners {
-  read_spef -corner $corner $design_dir/route/$design.spef
+  read_spef -corner $corner $design_dir/extract/route.spef
 }
 
 set block [ord::get_db_block]

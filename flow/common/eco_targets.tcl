@@ -49,7 +49,7 @@ foreach view $eco_macro_libs {
   lappend libraries [string map [list _SS.lib _$corner.lib] $view]
 }
 set netlist $design_dir/route/$design.v
-set parasitics $design_dir/route/$design.spef
+set parasitics $design_dir/extract/route.spef
 foreach file [concat $libraries [list $netlist $parasitics $eco_sdc]] {
   if {![file readable $file]} {
     error "eco_targets: missing input $file"
@@ -167,7 +167,7 @@ dict for {name slacks} $table {
 # Both sessions may end together, so each writes a file of its own and renames it.
 set part $design_dir/eco/targets.tsv.$corner
 set handle [open $part w]
-puts $handle "# OpenSTA hold and setup slack (ps) on the routed netlist and the route stage's SPEF,"
+puts $handle "# OpenSTA hold and setup slack (ps) on the routed netlist, extracted as sign-off extracts it,"
 puts $handle "# written by flow/common/eco_targets.tcl: endpoints under the hold margin of $eco_hold_margin ps"
 puts $handle [join [concat pin $columns] \t]
 if {[llength $targets]} {

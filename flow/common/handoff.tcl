@@ -12,9 +12,8 @@ source $flow_dir/common/checks.tcl
 file mkdir $out $work
 
 # LAYOUT VIEWS
-# Without MODE, the session writes the netlist and, where PARTS names them, the abstract and
-# the parasitics of the final database. A level whose final stage is an ECO has no SPEF of its
-# own, because the route stage's misses the nets that the ECO added or routed again.
+# Without MODE, the session writes the netlist and, where PARTS names it, the abstract of the
+# final database. The parasitics come from flow/common/extract.tcl, as sign-off extracts them.
 if {![info exists ::env(MODE)]} {
   set parts [expr {[info exists ::env(PARTS)] ? $::env(PARTS) : "netlist"}]
   read_db $design_dir/final/final.odb
@@ -36,10 +35,6 @@ if {![info exists ::env(MODE)]} {
 
   if {"abstract" in $parts} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  }
-  if {"parasitics" in $parts} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$design.spef
   }
   exit
 }

@@ -23,10 +23,10 @@ set sink [open $sdc_file w]
 puts -nonewline $sink $text
 close $sink
 
-# The routed lane with its extracted wires and built tree.
+# The routed lane with its built tree and its wires as sign-off extracts them (extract.tcl).
 set ::clock_tree_built 1
 load_design route
-read_spef $design_dir/route/$design.spef
+read_spef $design_dir/extract/route.spef
 
 # VIEWS
 # One corner a session, so that each view keeps its own clock-to-output times. The

@@ -2,7 +2,7 @@
 # Both levels as the chip team takes them, from each level's final layout: GDS, abstract, Liberty
 # in both modes at every corner, netlist, SPEF at every corner and the SDCs. The lane's abstract
 # and Liberty are LANE_VIEWS, which the top's layout and sign-off read, and its SPEF is the route
-# stage's, from which they were written. This file is included at the end of the Makefile.
+# stage's as sign-off extracts it (flow/common/extract.tcl), from which they were written. This file is included at the end of the Makefile.
 .PHONY: handoff handoff-bad pin-order
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_MODES   := func shift
@@ -29,29 +29,35 @@ handoff_session = echo '$(call layout_command,$(1),handoff,OUT=$(@D) WORK=$(HAND
 
 # LANE
 # The views rule reads the route stage, so a lane whose final layout comes from a later stage stops here.
-$(HANDOFF)/ddc_lane/handoff.log: $(LANE_VIEWS)/views.log $(BUILD)/ddc_lane/final/final.gds flow/common/handoff.tcl flow/ddc_lane/setup.tcl \
+$(HANDOFF)/ddc_lane/handoff.log: $(LANE_VIEWS)/views.log $(BUILD)/ddc_lane/extract/route.spef $(BUILD)/ddc_lane/final/final.gds \
+  flow/common/handoff.tcl flow/ddc_lane/setup.tcl \
   $(foreach mode,$(HANDOFF_MODES),constraints/ddc_lane.$(mode).sdc)
 	@echo "hand-off of ddc_lane in $(@D)"
 	@test "$(ddc_lane_FINAL)" = route \
 	  || { echo "hand-off: the lane's views come from its route stage, and its final layout from $(ddc_lane_FINAL)" >&2; exit 1; }
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp $(addprefix $(LANE_VIEWS)/,ddc_lane.lef $(call handoff_libs,ddc_lane)) $(@D)/
-	@cp $(BUILD)/ddc_lane/route/ddc_lane.spef $(@D)/
+	@cp $(BUILD)/ddc_lane/extract/route.spef $(@D)/ddc_lane.spef
 	$(call handoff_files,ddc_lane)
 	@rm -f $@.part
 	@$(call handoff_session,ddc_lane)
 	@mv $@.part $@
 
 # TOP
-# The top's final database is its ECO stage's, whose nets the route stage's SPEF misses, so it
-# is extracted again. Each timing view reads the lane's view of the same mode and corner.
+# The top's final database is its ECO stage's, whose nets the route stage's SPEF misses, so its
+# final DEF is extracted again as sign-off extracts it. Each timing view reads the lane's view of
+# the same mode and corner.
 $(HANDOFF)/fribourg_ddc/handoff.log: $(BUILD)/fribourg_ddc/final/final.gds $(HANDOFF)/ddc_lane/handoff.log \
-  flow/common/handoff.tcl flow/fribourg_ddc/setup.tcl $(foreach mode,$(HANDOFF_MODES),constraints/fribourg_ddc.$(mode).sdc)
+  flow/common/handoff.tcl flow/common/extract.tcl flow/fribourg_ddc/setup.tcl \
+  $(foreach mode,$(HANDOFF_MODES),constraints/fribourg_ddc.$(mode).sdc)
 	@echo "hand-off of fribourg_ddc in $(@D)"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call handoff_files,fribourg_ddc)
 	@rm -f $@.part
-	@$(call handoff_session,fribourg_ddc,PARTS="netlist abstract parasitics")
+	@$(call handoff_session,fribourg_ddc,PARTS="netlist abstract")
+	@DESIGN=fribourg_ddc DEF=$(BUILD)/fribourg_ddc/final/final.def SPEF=$(@D)/fribourg_ddc.spef $(fribourg_ddc_LAYOUT_ENV) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/extract.tcl >> $@.part 2>&1 \
+	  || { tail -n 30 $@.part >&2; echo "extraction of fribourg_ddc's hand-off failed: $@.part" >&2; exit 1; }
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,fribourg_ddc,MODE=$$mode CORNER=$$corner SPEF=$(@D)/fribourg_ddc.spef); \
 	done; done

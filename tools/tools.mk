@@ -192,20 +192,21 @@ $(BUILD)/%/route/route.log: $(BUILD)/%/route/inputs.md5
 
 # ECO on the routed database, with the level's ECO settings and the views that they name. The
 # stamp also covers the Makefile's targets step (its inputs and ECO_TARGETS_SETTINGS).
-$(BUILD)/%/eco/inputs.md5: $(BUILD)/%/route/route.log FORCE
-	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,eco,eco) $($(*)_ECO_INPUTS) $(call asap7_libs,FF),$(call layout_command,$*,eco) $(LAYOUT_VERSION) $(ECO_TARGETS_SETTINGS))
+$(BUILD)/%/eco/inputs.md5: $(BUILD)/%/route/route.log $(BUILD)/%/extract/route.spef FORCE
+	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/extract/route.spef $(call layout_inputs,$*,eco,eco) $($(*)_ECO_INPUTS) $(call asap7_libs,FF),$(call layout_command,$*,eco) $(LAYOUT_VERSION) $(ECO_TARGETS_SETTINGS))
 
 $(BUILD)/%/eco/eco.log: $(BUILD)/%/eco/inputs.md5
 	$(call layout_stage,$*,eco)
 
 # Views of a routed partition for the level above: Liberty at each corner, each in a session
-# of its own, and the abstract with the slow one. The shift mode's views serve the level above
-# in its ECO stage, and the hand-off carries them at every corner.
+# of its own, and the abstract with the slow one, timed on sign-off's extraction of the route.
+# The shift mode's views serve the level above in its ECO stage, and the hand-off carries them
+# at every corner.
 VIEW_CORNERS       := SS TT FF
 VIEW_SHIFT_CORNERS := SS TT FF
 
-$(BUILD)/%/views/inputs.md5: $(BUILD)/%/route/route.log FORCE
-	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/route/$*.spef $(call layout_inputs,$*,views) constraints/$*.shift.sdc $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) shift $(VIEW_SHIFT_CORNERS) $(LAYOUT_VERSION))
+$(BUILD)/%/views/inputs.md5: $(BUILD)/%/route/route.log $(BUILD)/%/extract/route.spef FORCE
+	$(call content_stamp,$(BUILD)/$*/route/$*.odb $(BUILD)/$*/extract/route.spef $(call layout_inputs,$*,views) constraints/$*.shift.sdc $(foreach corner,TT FF,$(call asap7_libs,$(corner))),$(call layout_command,$*,views) $(VIEW_CORNERS) shift $(VIEW_SHIFT_CORNERS) $(LAYOUT_VERSION))
 
 $(BUILD)/%/views/views.log: $(BUILD)/%/views/inputs.md5
 	@echo "views of $* in $(@D)"

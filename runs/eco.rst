@@ -10,7 +10,8 @@ scan outputs at -18.57 ps at FF, which sign-off passes (signoff-top-5: hold +10.
 and flat-1 in the router read a lane path at -1.63 ps that OpenSTA reads at +55.53 ps.
 
 The stage now starts with a targets step in OpenSTA (``flow/common/eco_targets.tcl``), one
-session per corner, on the route stage's netlist and SPEF with the level's ECO constraints
+session per corner, on the route stage's netlist and SPEF (since ``eco-3``, the SPEF of sign-off's
+extraction, below) with the level's ECO constraints
 (the top in shift mode with the lane's shift views). The Liberty is read as flat timing reads
 it, with the clock gates' arc condition taken off. The step writes every endpoint of the
 patterns whose hold is under the ECO's margin at SS or FF to ``eco/targets.tsv``, with its hold
@@ -118,6 +119,73 @@ FF, as OpenSTA does). The tightest endpoints by OpenSTA:
 The same step with the lane's shift constraints, run once from a copy of the flow, found no
 target either, with the same worst SI slacks. The lane needs no buffer, so ``ddc_lane_FINAL``
 stays ``route``. ``make eco-lane`` runs, and it reroutes two nets although it adds nothing.
+
+Extraction that sign-off reads (extract-1, eco-3)
+==================================================
+
+Flat timing of release 1.0 (``flat-4``) missed hold at lane 0's chain heads in shift mode by
+-5.88 ps at FF, while this stage had aimed them at +14.43 ps. The gap was not the lane's view:
+timed through the lane's shift view on sign-off's own SPEF of the routed top, the path
+``scan_in[3]`` to ``u_lane0/scan_in[3]`` reads -5.92 ps at FF in OpenSTA, within 0.04 ps of
+flat timing.
+It was the parasitics. The targets step read the route stage's SPEF, which the router's
+extraction writes, and sign-off extracts again with OpenROAD's OpenRCX, the kit's rules and a
+resistance on each cut layer.
+
+Run ``extract-1`` timed that path in OpenSTA at FF through the lane's shift view on release
+1.0's routed top (f5f2b45, before its ECO) with four SPEFs of the same route database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF of the route stage
+     - scan_clk at ``u_lane0/scan_clk``
+     - hold slack at ``u_lane0/scan_in[3]``
+   * - the router's extraction (what the ECO read)
+     - 290.21 ps
+     - +1.29 ps
+   * - the router's extraction, cut layers given the kit's resistance
+     - 290.21 ps
+     - +1.29 ps
+   * - OpenRCX, cut layers without resistance
+     - 298.76 ps
+     - -20.40 ps
+   * - OpenRCX, cut layers with the kit's resistance (as sign-off)
+     - 309.45 ps
+     - -18.50 ps
+
+The scan_clk arms to the lanes run long and through many vias, and every stage of them reads
+slower by OpenRCX; the mean scan_clk arrival at the top's own flops, which sets the port
+budget, moved by 2.2 ps. The one ECO buffer (about 16 ps) therefore left the pin at -5.92 ps
+by sign-off's extraction. The flat-timing miss is these 19.2 ps of clock arrival.
+
+``flow/common/extract.tcl`` now extracts each routed level in OpenROAD as sign-off does, with
+the cut resistances taken from the kit's RC settings (``set_layer_rc -via``, in kilo-ohm). Its
+SPEF (``build/<level>/extract/route.spef``) is what the targets step, the ECO's own timing and
+the lane's timing views read, and the hand-off ships. It reads 309.45 ps on the same DEF. It
+was seen to stop, with no SPEF written, on a missing DEF and on RC settings without a cut layer.
+
+Run ``eco-3``: ``make final-top THREADS=8`` in an empty build folder at 9bbbc87. The lane's
+layout is unchanged, its views now read the new extraction, and the top was laid out again
+with them. The targets step finds two endpoints under the 10 ps margin, and the ECO puts one
+buffer before each::
+
+    u_lane0/scan_in[3]  SS hold 11.27, FF hold  9.61  -> 1 buffer, +26.17 at SS, +11.81 at FF
+    u_lane0/scan_in[0]  SS hold  7.46, FF hold 11.93  -> 1 buffer, +32.54 at SS, +14.06 at FF
+
+Flat timing of that layout (the flow's own netlists, ``eco/fribourg_ddc.v`` and
+``route/ddc_lane.v``, with the new extraction of each level's final DEF) passes in both
+modes (run ``flat-5``)::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  untimed  verdict
+    func   SS          24.34         0.00      26.16         0.00        0  PASS
+    func   FF          40.42         0.00       9.12         0.00        0  PASS
+    shift  SS        2876.67         0.00      13.99         0.00        0  PASS
+    shift  FF        3934.97         0.00       9.12         0.00        0  PASS
+
+    scan into lanes   hold 13.62  scan_in[2] -> u_lane0/u_registers/coefficient_word[6].stored[6]$_SDFF_PP0_/SI
+
+The sign-off run of this change and flat timing on its layouts are in the release record.
 
 Failure cases
 =============

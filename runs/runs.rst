@@ -562,6 +562,24 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - read-back PASS after the pin tables were written again; pictures of the release layouts
+   * - ``extract-1``
+     - f5f2b45, on its routed top
+     - extraction, OpenSTA read at FF
+     - n/a
+     - n/a
+     - +1.29 / -18.50 (scan_in, FF)
+     - n/a
+     - n/a
+     - the router's extraction against sign-off's: scan_clk at u_lane0 290.2 against 309.5 ps (runs/eco.rst)
+   * - ``eco-3``, ``flat-5``, ``layout-checks-6``
+     - 9bbbc87, fresh build
+     - ECO on the new extraction; flat timing; own layout checks
+     - +24.34 (func SS)
+     - 0
+     - +9.12 (FF)
+     - n/a
+     - n/a
+     - 1 buffer each before scan_in[3] and [0]; flat PASS in both modes (shift hold +13.99 SS, +9.12 FF); core_clk mean 353.4 ps, skew 65.7 ps
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,

@@ -237,6 +237,33 @@ def swap_pins(options):
     return True
 
 
+def move_load(options):
+    """In a DEF, moves the load of the first net that a repair buffer behind a lane's pin drives
+    from one receiver to another: that lane's pin then reaches its receiver no more."""
+    driver = re.compile(r"\( (\S+) Y \)")
+    behind = set()
+    with open(options.input) as source:
+        for line in source:
+            if f"( {options.lane} " in line:
+                behind.update(re.findall(r"\( (\S+) A \)", line))
+    moved = False
+    with open(options.input) as source, open(options.output, "w") as sink:
+        inside = False
+        for line in source:
+            if line.startswith("NETS"):
+                inside = True
+            elif line.startswith("END NETS"):
+                inside = False
+            elif inside and not moved:
+                found = driver.search(line)
+                if found and found.group(1) in behind and re.match(options.driver, found.group(1)) \
+                        and f"( {options.source}" in line:
+                    line = line.replace(f"( {options.source}", f"( {options.target}", 1)
+                    moved = True
+            sink.write(line)
+    return moved
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("layout", help="the GDS's top cell against the LEF")
@@ -254,6 +281,11 @@ command.add_argument("--grow", type=float, default=1.0, help="um added on the ea
 command.add_argument("--layer", default="235/0")
 command = commands.add_parser("swap-pins")
 command.add_argument("--pins", nargs=2, required=True)
+command = commands.add_parser("move-load")
+command.add_argument("--driver", required=True, help="pattern of the buffer's instance name")
+command.add_argument("--lane", required=True, help="the lane instance whose pin feeds the buffer")
+command.add_argument("--from", dest="source", required=True, help="the receiver's instance prefix")
+command.add_argument("--to", dest="target", required=True)
 for name, command in commands.choices.items():
     if name != "layout":
         command.add_argument("--in", dest="input", required=True)
@@ -262,7 +294,8 @@ options = parser.parse_args()
 
 if options.command == "layout":
     sys.exit(check_layout(options))
-damage = {"rename-pin": rename_pin, "remove-net": remove_net, "widen-gds": widen_gds, "swap-pins": swap_pins}
+damage = {"rename-pin": rename_pin, "remove-net": remove_net, "widen-gds": widen_gds, "swap-pins": swap_pins,
+          "move-load": move_load}
 if not damage[options.command](options):
     sys.exit(f"handoff_readback: {options.command} found nothing to change in {options.input}")
 print(f"handoff_readback: {options.output} written ({options.command})")

@@ -25,6 +25,8 @@ class Layout:
         self.pins = {}
         self.components = {}
         self.nets = {}
+        self.buffers = {}
+        self.buffer_nets = {}
 
 
 def statements(handle):
@@ -40,9 +42,13 @@ def statements(handle):
             text = []
 
 
+# A buffer that repair puts on a net between a lane's pin and its receiver: the check follows it.
+BUFFER = re.compile(r"^BUFx\d+f?_ASAP7_75t_(L|R|SL)$")
+
+
 def read_def(path, masters=()):
     """Reads outline, pins, the components of the given masters and the nets that reach them,
-    with their routing."""
+    with their routing, and the buffers with the nets at their pins."""
     layout = Layout()
     with open(path) as handle:
         for line in handle:
@@ -65,6 +71,8 @@ def read_def(path, masters=()):
                     if match and match.group(2) in masters:
                         name, master, x, y, orientation = match.groups()
                         layout.components[name] = (master, int(x), int(y), orientation)
+                    elif match and BUFFER.match(match.group(2)):
+                        layout.buffers[match.group(1)] = match.group(2)
             elif words[0] == "NETS" and layout.components:
                 for text in statements(handle):
                     head = text.split(" + ", 1)[0]
@@ -72,6 +80,8 @@ def read_def(path, masters=()):
                     if any(instance in layout.components for instance, _ in connections):
                         name = text.split()[1]
                         layout.nets[name] = (connections, routing(text))
+                    elif any(instance in layout.buffers for instance, _ in connections):
+                        layout.buffer_nets[text.split()[1]] = connections
     if layout.design is None or layout.die is None:
         sys.exit(f"pin_order: {path} has no DESIGN or DIEAREA")
     return layout
@@ -265,9 +275,33 @@ def check_straight(lane, top, instance, lane_pins, port_of, axis):
     return len(pairs)
 
 
+def reaches(top, connections, receiver, hops=4):
+    """Whether a net's connections reach the receiver, directly or through up to HOPS buffers
+    of the top's own (a repair buffer between the lane's pin and the receiver). Returns the
+    buffers passed, or None."""
+    if any(inst.startswith(receiver + "/") for inst, _ in connections):
+        return []
+    if hops == 0:
+        return None
+    for inst, pin in connections:
+        if inst in top.buffers:
+            for net, others in top.buffer_nets.items():
+                if (inst, pin) in others:
+                    continue
+                if any(other == inst for other, _ in others):
+                    passed = reaches(top, others, receiver, hops - 1)
+                    if passed is not None:
+                        return [inst] + passed
+    return None
+
+
+buffered = []
+
+
 def check_receivers(lane, top, instance, lane_pins, receiver):
     """Checks that the top's net at each north pin of a lane copy comes from that lane's
-    receiver and that its wiring lands on the pin where the lane's own layout has it."""
+    receiver, directly or through repair buffers, and that its wiring lands on the pin where
+    the lane's own layout has it."""
     _, origin_x, origin_y, _ = top.components[instance]
     by_pin = {}
     for net, (connections, shapes) in top.nets.items():
@@ -280,9 +314,12 @@ def check_receivers(lane, top, instance, lane_pins, receiver):
             fail(f"{instance}/{name}: no net of the top reaches it")
             continue
         net, connections, shapes = by_pin[name]
-        if not any(inst.startswith(receiver + "/") for inst, _ in connections):
+        passed = reaches(top, connections, receiver)
+        if passed is None:
             fail(f"{instance}/{name}: net {net} does not reach {receiver}")
             continue
+        if passed:
+            buffered.append(f"{instance}/{name} through {', '.join(passed)}")
         layer = lane.pins[name]["layer"]
         rects = [(rect[0] + origin_x, rect[1] + origin_y, rect[2] + origin_x, rect[3] + origin_y)
                  for pin_layer, rect in lane.pins[name]["rects"] if pin_layer == layer]
@@ -335,6 +372,10 @@ checked["west"] += check_straight(lane, top, lane_instances[0], west, lambda nam
 print(f"pin_order: {len(lane_instances)} copies of {args.lane} in {args.top}, {checked['south']} south pins and "
       f"{checked['west']} west pins of {lane_instances[0]} checked, {landed} of {len(lane_instances) * len(north)} "
       f"north pins reached by their receiver's wire")
+if buffered:
+    print(f"pin_order: {len(buffered)} north pins reach their receiver through repair buffers of the top:")
+    for text in buffered:
+        print(f"  {text}")
 if failures:
     print(f"pin_order: {args.top} and {args.lane} FAIL ({len(failures)} failures)")
     for text in failures[:20]:

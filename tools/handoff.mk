@@ -113,8 +113,9 @@ pin-order:
 # BAD CASES
 # Each damaged copy must be rejected by its check's verdict, not by a crash: the lane's LEF with
 # word_req renamed, its GDS one micron wider than its LEF, its SPEF at TT without word_req's
-# net, its DEF with two north pins swapped, and the top's DEF with two SerDes pins of lane 3
-# swapped.
+# net, its DEF with two north pins swapped, the top's DEF with two SerDes pins of lane 3
+# swapped, and the top's DEF with the receiver load of a repair buffer behind lane 0's pin moved
+# to another receiver (the layout must hold such a buffer).
 
 # $(call handoff_bad,name,command,verdict)
 define handoff_bad
@@ -135,8 +136,11 @@ handoff-bad: $(HANDOFF)/ddc_lane/handoff.log $(BUILD)/fribourg_ddc/final/final.g
 	@ln -s $(abspath $(HANDOFF)/ddc_lane/ddc_lane.spef) $(HANDOFF_BAD)/ddc_lane_FF.spef
 	@$(handoff_damage) swap-pins --pins 'word_data[5]' 'word_data[6]' --in $(BUILD)/ddc_lane/final/final.def --out $(HANDOFF_BAD)/ddc_lane.def
 	@$(handoff_damage) swap-pins --pins 'lane_data_3[4]' 'lane_data_3[5]' --in $(BUILD)/fribourg_ddc/final/final.def --out $(HANDOFF_BAD)/fribourg_ddc.def
+	@$(handoff_damage) move-load --driver '^(rebuffer|load_slew)' --lane u_lane0 --from u_receiver0/ --to u_receiver1/ \
+	  --in $(BUILD)/fribourg_ddc/final/final.def --out $(HANDOFF_BAD)/fribourg_ddc_load.def
 	$(call handoff_bad,renamed_pin,$(call handoff_layout,$(HANDOFF_BAD)/ddc_lane.lef,$(HANDOFF)/ddc_lane/ddc_lane.gds),^handoff_readback: ddc_lane layout FAIL)
 	$(call handoff_bad,wide_gds,$(call handoff_layout,$(HANDOFF)/ddc_lane/ddc_lane.lef,$(HANDOFF_BAD)/ddc_lane.gds),^handoff_readback: ddc_lane layout FAIL)
 	$(call handoff_bad,missing_net,$(call handoff_parasitics,ddc_lane,$(HANDOFF)/ddc_lane/ddc_lane.v,$(HANDOFF_BAD)/ddc_lane_%.spef),^handoff_readback: ddc_lane parasitics FAIL)
 	$(call handoff_bad,swapped_north_pins,$(call handoff_pin_order,$(HANDOFF_BAD)/ddc_lane.def,$(BUILD)/fribourg_ddc/final/final.def),^pin_order: .* FAIL)
 	$(call handoff_bad,swapped_south_pins,$(call handoff_pin_order,$(BUILD)/ddc_lane/final/final.def,$(HANDOFF_BAD)/fribourg_ddc.def),^pin_order: .* FAIL)
+	$(call handoff_bad,moved_buffer_load,$(call handoff_pin_order,$(BUILD)/ddc_lane/final/final.def,$(HANDOFF_BAD)/fribourg_ddc_load.def),^pin_order: .* FAIL)

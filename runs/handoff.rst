@@ -177,14 +177,48 @@ file existed and once with two of its rows swapped::
     pin_order: doc/pin_order.rst differs from the layouts, and make pin-order writes it again
     handoff: FAIL
 
+Release 1.1: buffers behind lane 0's word pins
+===============================================
+
+``handoff-3`` ran ``make handoff`` on the layouts of 8304681 (release 1.1, built from an empty
+``build/``). The views were written and read back (parasitics and GDS pass at both levels), and
+the SPEFs are now the extraction of ``flow/common/extract.tcl``, as sign-off extracts. The pin
+order check failed::
+
+    pin_order: fribourg_ddc and ddc_lane FAIL (6 failures)
+      u_lane0/word_data[1]: net _1005_ does not reach u_receiver0
+      ... word_data[3], [4], [6], [10] and [13] of u_lane0 alike
+
+On this layout the route stage's repair put a buffer on six of lane 0's word nets
+(``rebuffer858``, ``rebuffer860``, ``rebuffer861``, ``rebuffer863``, ``rebuffer865`` and
+``load_slew4568``), between the lane's pin and its receiver. Every pin still faces its
+receiver, and the wiring lands on each pin where the lane's layout has it (1040 of 1040).
+The check wanted the pin's own net to reach the receiver. From 6d91725 it follows up to four
+buffers of the top's own to the receiver and lists the pins that it reached so; it still
+fails where the last net ends elsewhere.
+
+``handoff-bad-2`` (``make handoff-bad`` at 12c01e1, on a build of 9bbbc87 whose final DEFs are
+byte for byte those of release 1.1) adds one case,
+``moved_buffer_load``: the top's DEF with the load of ``load_slew4568`` moved from
+``u_receiver0`` to ``u_receiver1``. It and the five cases above are each rejected by their
+check's verdict::
+
+    pin_order: fribourg_ddc and ddc_lane FAIL (1 failures)
+      u_lane0/word_data[6]: net _1010_ does not reach u_receiver0
+
+The new case needs a layout with such a buffer behind lane 0; on one without, its damage step
+stops with "found nothing to change", and ``make handoff-bad`` fails.
+
 Not checked
 ===========
 
 - The SDCs are the flow's own and source the sign-off command's SDC helper for
   ``at_mean_arrival``, so the receiving team needs that helper or its equal.
 - The kit's extraction rules have one corner, so the SPEF of each corner is the
-  same file. Sign-off extracts again with via resistances of its own, and its
-  parasitics differ from these.
+  same file. Up to release 1.0 these SPEFs were the router's extraction, which
+  differs from sign-off's; from release 1.1 they are extracted as sign-off
+  extracts (OpenRCX with the kit's cut resistances). They were not compared
+  file by file with sign-off's own.
 - The timing model leaves out path exceptions with ``-through`` or ``-to`` and
   says that the model may then be too tight. The views were not compared with
   flat timing.

@@ -12,10 +12,12 @@ behaviour are specified in Interface, and the floorplan and clocking in Plan,
 sections Floorplan and Clocks.
 
 The figures below come from the layouts named in the tables, which for release
-1.0 are those of ``signoff-lane-6`` and ``signoff-top-6`` (``runs/release_1_0.rst``).
-Where a table names an earlier run, its figure comes from the layout before
-release 1.0. We give the state of sign-off first, because the top is not signed
-off.
+1.1 (commit 8304681) are those of ``release-lane-2`` and ``release-top-1``
+(``runs/release_1_1.rst``). The lane's layout is byte for byte release 1.0's,
+so its figures from release 1.0's runs still hold; where a table names a run
+of release 1.0 or earlier for the top, its figure comes from the top's layout
+before release 1.1 and says so. The state of sign-off comes first, because the
+top is not signed off.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -25,16 +27,19 @@ off.
      - Verdict
      - Run
    * - ``ddc_lane``
-     - SIGNOFF PASS, 26 checks, and PASS under the release bars
-     - ``signoff-lane-6``, ``release-lane-1`` (release 1.0)
+     - SIGNOFF PASS under the release bars, 27 checks
+     - ``release-lane-2`` (release 1.1); ``signoff-lane-6`` (normal run,
+       release 1.0, same layout)
    * - ``fribourg_ddc``
-     - SIGNOFF OPEN: 27 checks pass, constrained open on its two 'tool:' rows
-       (a fault of the command in the top's shift mode)
-     - ``signoff-top-6`` (release 1.0)
+     - SIGNOFF FAIL under the release bars: 28 checks pass, constrained fails
+       on exactly its two 'tool:' rows (a fault of the command in the top's
+       shift mode), which the release bars do not allow; the normal run of
+       release 1.0 gave SIGNOFF OPEN on the same rows
+     - ``release-top-1`` (release 1.1); ``signoff-top-6`` (release 1.0)
    * - Both levels timed as one design
-     - flat timing PASS in func mode at SS and FF; FAIL in shift mode on two
-       scan chain heads in lane 0 (-2.74 ps at SS, -5.88 ps at FF)
-     - ``flat-4`` (release 1.0)
+     - flat timing PASS in func and shift mode at SS and FF (shift hold
+       +13.99 ps at SS, +9.12 ps at FF)
+     - ``flat-6`` (release 1.1)
 
 Outlines
 ========
@@ -79,15 +84,15 @@ cells.
    * - Utilization (specification 58% and 52%)
      - 58.0%
      - 52.2%
-     - ``layout-checks-4``, ``layout-checks-5``
+     - ``layout-checks-7``, ``layout-checks-8``
    * - Channels between lanes (at most 12 um)
      - none
      - 11.66 um
-     - ``layout-checks-5``
+     - ``layout-checks-8``
    * - Cells placed
      - 36,530
-     - 20,797 of the top's own
-     - ``signoff-lane-6``, ``signoff-top-6``
+     - 21,164 of the top's own
+     - ``release-lane-2``, ``release-top-1``
 
 Every macro in the top, lanes and SRAMs alike, stands in orientation R0 and is
 fixed. Lane L and its
@@ -276,12 +281,12 @@ includes the SRAMs is an estimate.
      - 0.75%
      - the lane's M6 pins
      - 0.40% (2.80 mV)
-     - ``signoff-lane-6``
+     - ``release-lane-2``
    * - ``fribourg_ddc``
      - 2.25%
      - each bump over a 16 um pad on its pair of M9 straps
      - 1.16% (8.12 mV)
-     - ``signoff-top-6``
+     - ``release-top-1``
 
 The top's analysis stops at the lanes' pins: each lane enters it as one load
 with its sign-off power, fed through its M6 pin shapes from the top's M7. The
@@ -336,48 +341,45 @@ width Y centred on X, measured from the top's pin.
      - Run
    * - ``lane_clk_L``
      - 8,335 per lane, from the top pin
-     - means 579.4 to 581.6, skew 14.8
-     - ``layout-checks-5``
+     - means 579.7 to 582.0, skew 14.7
+     - ``layout-checks-8``
    * - ``lane_clk_L``
      - the top's wire from its pin to the lane pin
-     - 36.4 to 38.6
-     - ``layout-checks-5``
+     - 36.1 to 38.4
+     - ``layout-checks-8``
    * - ``lane_clk``
      - 8,335, from the lane pin (lane alone)
-     - mean 543.0, skew 14.8
-     - ``layout-checks-4``
+     - mean 543.5, skew 14.7
+     - ``layout-checks-7``
    * - ``core_clk``
      - 3,736 off the schedule, through the drawn trunk
-     - mean 344.2 (316.6 to 373.8), skew 57.2
-     - ``layout-checks-5``
-   * - ``core_clk``
-     - the same, in sign-off's extraction (mean at SS)
-     - 346.4
-     - ``signoff-top-6``
+     - mean 353.4 (317.2 to 382.9), skew 65.7
+     - ``layout-checks-8``
+   * - ``u_jitter_buffer/u_sram*`` clock pins
+     - 8, scheduled at the core_clk mean -80
+     - 262.8 to 281.8, worst 10.7 off the schedule
+     - ``layout-checks-8``
    * - ``ring_clk``
      - 8,109, lanes included
-     - mean 588.6 (532.3 to 703.0), skew 170.6
-     - ``layout-checks-5``
+     - mean 599.1 (542.0 to 715.1), skew 173.0
+     - ``layout-checks-8``
    * - ``ring_clk``
      - the eight lane pins
-     - 379.3 to 434.7
-     - ``layout-checks-5``
+     - 389.1 to 446.8
+     - ``layout-checks-8``
    * - ``scan_clk``
      - 78,661, lanes included
-     - mean 722.7 (561.3 to 1,058.7)
-     - ``layout-checks-5``
+     - mean 730.8 (582.7 to 1,078.0)
+     - ``layout-checks-8``
    * - ``scan_clk``
      - the eight lane pins
-     - 437.5 to 450.8
-     - ``layout-checks-5``
-   * - ``scan_clk``
-     - the top's own scan flops
-     - mean 661.9
-     - ``flat-4``
+     - 443.9 to 467.6
+     - ``layout-checks-8``
 
-The ``layout-checks`` runs read the router's extraction, and the ``flat`` and
-``signoff`` runs read sign-off's extraction in OpenSTA. The two differ by a
-few ps, so both are given where both were read.
+From release 1.1 the ``layout-checks`` runs read sign-off's SS SPEF of each
+level, as the ``flat`` and ``signoff`` runs do; release 1.0's read the
+router's extraction, which reads the long clock arms a few to 19 ps fast
+(``runs/eco.rst``).
 
 Two groups are clocked away from their tree on purpose. The committed
 schedule (``flow/clock_schedule.tsv``) lists each group with its offset from
@@ -704,7 +706,7 @@ top keeps its tick counter. To leave idle:
 A ring reset also clears a lane's IDLE and restarts the lane in the middle of
 an epoch.
 
-The specification limits idle standard-cell power to 15% of full load. Our own
+The specification limits idle standard-cell power to 15% of full load. The project's own
 check simulates the bench's sustained and idle runs on the netlist and reads
 power with that activity. The SRAMs stay out of the ratio.
 
@@ -771,9 +773,18 @@ Known limits
 - The router's timer adds a crosstalk delay that OpenSTA does not, and the two
   differ by tens of ps on some paths. The ECO stage's own report reads output
   hold misses at FF on the top's ``scan_out`` and ``ring_out[2]``, where flat
-  timing and sign-off pass. The flow's repairs aim by the router's timer.
+  timing and sign-off pass. The repairs before routing aim by the router's
+  timer; the ECO's targets come from OpenSTA on an extraction made as sign-off
+  extracts (``runs/eco.rst``, ``extract-1``).
+- Up to release 1.0 the ECO and the lane's views read the router's own
+  extraction, which read the top's scan_clk arms about 19 ps faster at FF than
+  sign-off's; the ECO then left lane 0's scan inputs short of hold in flat
+  timing (``flat-4``). From release 1.1 both read OpenRCX with the kit's cut
+  resistances.
 
-Every row of ``signoff/pending``:
+Every row of ``signoff/pending``. Release 1.0's own row for flat shift
+timing (``flat-4``: lane 0's scan inputs -5.88 ps at FF) is gone: release 1.1
+holds them at +13.62 ps at FF (``flat-6``).
 
 .. list-table::
    :header-rows: 1
@@ -787,26 +798,19 @@ Every row of ``signoff/pending``:
      - Sign-off takes one Liberty view per corner for a macro in every mode,
        and the lane's is its func view, so the top's shift mode sees the
        lanes' 16 lane_clk and ring_clk pins without a clock. Flat shift-mode
-       timing stands in (``flat-4``, see the next rows).
+       timing stands in and passes (``flat-6``).
    * - ``early/fribourg_ddc:constrained:input_delay/shift``
      - tool
      - Same cause, ``lane_clk_0`` to ``lane_clk_7`` and ``ring_clk`` count as
        data inputs of the lanes (9 inputs). Flat shift-mode timing stands in.
    * - ``fribourg_ddc:constrained:clock/shift``
      - tool
-     - The same fault in the whole runs (``signoff-top-5``,
-       ``signoff-top-6``). Flat shift-mode timing stands in.
+     - The same fault in the whole runs (``signoff-top-6``, and
+       ``release-top-1`` under sign-off 1.6d). Flat shift-mode timing stands
+       in and passes (``flat-6``).
    * - ``fribourg_ddc:constrained:input_delay/shift``
      - tool
      - The same fault in the whole runs. Flat shift-mode timing stands in.
-   * - ``own/flat_timing:fribourg_ddc:shift``
-     - miss
-     - Flat timing in shift mode misses hold on two scan chain heads in lane 0,
-       ``scan_in[3]`` into ``u_lane0``, by -2.74 ps at SS and -5.88 ps at FF
-       (``flat-4``). The ECO stage aims at these inputs through the lane's
-       shift view, which reads them about 20 ps better. Until the next layout,
-       the chip's shift timing should add at least 6 ps of hold on
-       ``scan_in[0]`` to ``scan_in[3]`` at the top's pins.
 
 Hand-off views
 ==============
@@ -835,9 +839,11 @@ database of its level, which for the top is the one after its ECO stage.
      - the routed netlist, without tap and fill cells
    * - SPEF
      - one per corner (SS, TT, FF). The kit gives one set of extraction
-       rules, so the three files are the same extraction. The top's is
-       extracted again from its ECO database, because the route stage's file
-       misses the ECO's nets.
+       rules, so the three files are the same extraction, made as sign-off
+       extracts (OpenRCX, the kit's rules and cut resistances;
+       ``flow/common/extract.tcl``). The lane's is that of its route stage,
+       from which its views are written; the top's is extracted from its final
+       DEF, because the route stage's file misses the ECO's nets.
    * - SDC
      - one per mode (func, shift). Both source the sign-off command's helper
        for ``at_mean_arrival`` (see Known limits).

@@ -317,3 +317,27 @@ THREADS=2`` with the same four settings) and each is rejected by the run's own v
         missing input build/flat/bad/missing/SS.spef
     flat_timing rejects case wrong_spef:
         28446 of 334005 drivers with loads have no parasitics (8.517%, bound 0.1%)
+
+Releases 1.0 and 1.1 (flat-4 to flat-6)
+=======================================
+
+``flat-4`` (release 1.0, f5f2b45, on sign-off's netlists and SPEFs) passed func mode and
+missed hold in shift mode on two chain heads in lane 0: ``scan_in[3]`` into
+``u_lane0/u_registers/coefficient_word[16].stored[14]/SI`` at -2.74 ps (SS) and -5.88 ps (FF).
+The cause was the extraction that the top's ECO read (``runs/eco.rst``, ``extract-1``): the
+router's SPEF had scan_clk at ``u_lane0/scan_clk`` 19 ps early at FF.
+
+``flat-5`` ran ``make flat-timing THREADS=3`` on the development build of 9bbbc87 with the
+flow's own netlists (``eco/fribourg_ddc.v``, ``route/ddc_lane.v``) and the new extraction of
+each final DEF; ``flat-6`` ran ``make flat-timing THREADS=3`` on release 1.1's sign-off
+netlists and SPEFs (8304681, whose final DEFs are byte for byte those of ``flat-5``). Both give
+the same table::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS untimed    no RC  verdict
+    func   SS          24.34         0.00      26.16         0.00      0   0.000%  PASS
+    func   FF          40.42         0.00       9.12         0.00      0   0.000%  PASS
+    shift  SS        2876.67         0.00      13.99         0.00      0   0.000%  PASS
+    shift  FF        3934.97         0.00       9.12         0.00      0   0.000%  PASS
+
+Scan into the lanes now holds at +13.62 ps at FF (``scan_in[2]`` into lane 0). The worst hold
+at FF in both modes, +9.12 ps, lies inside the lanes, as in the lane's own run (+9.1 ps).

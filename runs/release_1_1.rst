@@ -124,7 +124,10 @@ Checks of the project's own
        rejected by its verdict
    * - Idle over full load
      - ``power-4``
-     - see below
+     - PASS at SS on sign-off's netlists and SPEFs (every driver annotated from the
+       simulation): lane idle 1.246 mW over full load 17.198 mW = 7.2%; top with the lane's
+       netlist in all eight lanes 14.163 mW over 138.069 mW = 10.3% (release 1.0's layout
+       before the release read 9.2%, ``power-2``); SRAMs apart, estimated at 40 mW full load
    * - Hand-off
      - ``handoff-3``, ``handoff-4``
      - ``handoff-3`` (the check of 8304681): views written, parasitics and GDS read back PASS,

@@ -580,9 +580,63 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - 1 buffer each before scan_in[3] and [0]; flat PASS in both modes (shift hold +13.99 SS, +9.12 FF); core_clk mean 353.4 ps, skew 65.7 ps
+   * - ``release-lane-2``
+     - 8304681 (release 1.1), fresh clone
+     - sign-off, release bars
+     - +24.2 (FF)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 27 passed; mutants 28 of 30 without the extra runs
+   * - ``release-top-1``
+     - 8304681 (release 1.1), fresh clone
+     - sign-off, release bars
+     - +40.4 (FF)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL fribourg_ddc: 28 passed; constrained fails on its two 'tool:' rows alone; 241.05 mW, IR 1.16%
+   * - ``flat-6``, ``scan-6``, ``layout-checks-7``, ``-8``
+     - 8304681, sign-off's netlists and SPEFs
+     - flat timing, scan shift, own layout checks
+     - +24.34 (func SS)
+     - 0
+     - +9.12 (FF)
+     - n/a
+     - n/a
+     - all PASS; shift hold +13.99 SS, +9.12 FF; core_clk mean 353.4 ps, skew 65.7 ps; hold buffers 0.61% and 1.13%
+   * - ``power-4``
+     - 8304681, sign-off's netlists and SPEFs
+     - idle over full load
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: lane 7.2%, top with eight lanes 10.3% (14.163 over 138.069 mW at SS)
+   * - ``handoff-3``, ``handoff-4``, ``handoff-bad-2``, ``pictures-3``
+     - 8304681 (views); checks of 8304681, 6d91725 and 12c01e1
+     - hand-off views, read-back, pictures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff-3 pin order FAIL on six buffered word nets; handoff-4 PASS; all six bad cases rejected; top picture redrawn
+   * - ``ci-4``
+     - 4fd3c89, fresh clone
+     - .ci/run, empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 23.3 minutes
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``, ``eco.rst``,
-``handoff.rst``, ``release_1_0.rst``.
+``handoff.rst``, ``release_1_0.rst``, ``release_1_1.rst``.

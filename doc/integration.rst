@@ -722,10 +722,16 @@ power with that activity. The SRAMs stay out of the ratio.
      - Run
    * - Top with eight lanes, routed, standard cells
      - SS
-     - 139.114
-     - 12.792
-     - 9.2%
-     - ``power-2`` (layouts of ``signoff-lane-4``, ``signoff-top-3``)
+     - 138.069
+     - 14.163
+     - 10.3%
+     - ``power-4`` (release 1.1)
+   * - Lane, routed, standard cells
+     - SS
+     - 17.198
+     - 1.246
+     - 7.2%
+     - ``power-4`` (release 1.1)
    * - Lane, routed, standard cells
      - SS
      - 17.270
@@ -746,16 +752,16 @@ power with that activity. The SRAMs stay out of the ratio.
      - ``power-2``
    * - Lane, sign-off's workload
      - TT
-     - 21.38
+     - 21.19
      -
      -
-     - ``signoff-lane-5``
+     - ``release-lane-2``
    * - Top with lanes and SRAMs, sign-off's workload, **estimate**
      - TT
-     - 242.99 (233.34 in lanes and SRAMs)
+     - 241.05 (231.83 in lanes and SRAMs)
      -
      -
-     - ``signoff-top-5``
+     - ``release-top-1``
 
 Known limits
 ============

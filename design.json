@@ -159,7 +159,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_access",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=buffer_sweep"
     ]
   },
   "spec": "doc/plan.rst",

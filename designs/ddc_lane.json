@@ -71,7 +71,8 @@
       "+test=ring_reset",
       "+test=ring_access",
       "+test=handshake",
-      "+test=apply_during_reset"
+      "+test=apply_during_reset",
+      "+test=apply_close"
     ]
   },
   "spec": "doc/plan.rst",

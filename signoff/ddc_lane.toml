@@ -120,8 +120,8 @@ workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
 
-# The design's bench list holds twelve runs at most, so the runs that came later stand here, on the same bench.
+# The design's bench list holds twelve runs at most, so the runs that do not fit stand here, on the same bench.
 [[extra_bench]]
 top = "ddc_lane_tb"
 files = ["tb/ddc_lane_tb.sv"]
-plusargs = ["+test=scan_capture", "+test=apply_close"]
+plusargs = ["+test=scan_capture"]

@@ -409,3 +409,42 @@ and 100%, coverage unchanged. Moving ``apply_close`` and ``buffer_sweep`` into
 the design descriptions' lists (each has room for one more run) would count
 them everywhere. Gate-level simulation of the new runs by the command was not
 run here; the hand runs on the last final netlists are above.
+
+The design lists gain apply_close and buffer_sweep (bench-lists-1)
+=====================================================================
+
+Commit 8129e43 moves ``apply_close`` into the lane's design list and
+``buffer_sweep`` into the top's, the twelfth run of each; ``scan_capture``
+(lane) and ``rejoin_on_tick`` (top) stay under ``[[extra_bench]]``.
+``scan_capture`` can't join a design list: the command also runs every run of
+that list on the scan-inserted netlists, whose chains the RTL does not have.
+
+Run ``bench-lists-1``: the sign-off command with ``--only
+design,bench,gatesim,mutants,coverage`` at each level, three cores, on the
+final netlists of the whole run at 6971eee (``signoff-lane-7``,
+``signoff-top-7``), with the two lists as committed in 8129e43.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Lane
+     - Top
+   * - bench, gatesim
+     - PASS 17 of 17, PASS 24 of 24
+     - PASS 25 of 25, PASS 24 of 24
+   * - Mutants, all and control, by the design's list alone (what binds at a
+       release)
+     - 96.7% and 95.0% (was 93.3% and 95.0%)
+     - 93.3% and 100% (was 86.7% and 100%)
+   * - Coverage, lines and branches, design's list alone
+     - 100.0% and 99.8%
+     - 97.8% and 96.0%
+   * - Command's wall time for the five groups
+     - 7 min 54 s
+     - 11 min 47 s
+
+The lane's list alone now misses mutant 8 (caught by ``scan_capture``) and
+control mutant 92; the top's misses 7 and 10, the survivors that no run
+reaches (above).

@@ -634,6 +634,51 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - 5 passed, 0 failed in 23.3 minutes
+   * - ``ci-5``
+     - 6971eee, fresh clone on the replaced machine
+     - .ci/run, empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 22.2 minutes; the top's early run lists only its two 'tool:' rows
+   * - ``probe-tool-1``
+     - 6971eee, the top's configuration with the shift views named through the shift mode's vars (not committed)
+     - early sign-off of the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - constrained OPEN on the same two messages: the command's shift-mode scripts still read the func view (mode vars reach its Tcl only)
+   * - ``signoff-lane-7``
+     - 6971eee (release 1.1's inputs), fresh clone on the replaced machine, build/ empty
+     - sign-off, normal
+     - +24.2 (FF)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 27 passed; figures equal release-lane-2's
+   * - ``signoff-top-7``
+     - 6971eee, same build
+     - sign-off, normal
+     - +40.4 (FF)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF OPEN fribourg_ddc, 28 passed, open only on its two 'tool:' rows; 241.05 mW, IR 1.16%, 21,164 placed cells, wire 372,398 um, as release-top-1; 117 minutes for the whole make signoff
+   * - ``bench-lists-1``
+     - 8129e43 on signoff-lane-7's and signoff-top-7's netlists
+     - sign-off --only design,bench,gatesim,mutants,coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all PASS; by the design lists alone lane mutants 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,

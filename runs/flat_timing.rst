@@ -341,3 +341,8 @@ the same table::
 
 Scan into the lanes now holds at +13.62 ps at FF (``scan_in[2]`` into lane 0). The worst hold
 at FF in both modes, +9.12 ps, lies inside the lanes, as in the lane's own run (+9.1 ps).
+
+``flat-7`` ran ``make flat-timing THREADS=8`` on the sign-off netlists and SPEFs of the whole
+run at 6971eee on the replaced machine (``signoff-lane-7``, ``signoff-top-7``), whose final
+DEFs and GDS are byte for byte release 1.2's (``runs/release_1_2.rst``). It gave the table
+above figure for figure, with 9 to 13 minutes a session and the four sessions side by side.

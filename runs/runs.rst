@@ -679,9 +679,63 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - all PASS; by the design lists alone lane mutants 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20
+   * - ``flat-7``, ``scan-7``, ``scan-8``, ``layout-checks-9``, ``-10``
+     - 6971eee, sign-off's netlists and SPEFs of signoff-lane-7 and signoff-top-7 (scan-7: the placed netlists)
+     - flat timing, scan shift, own layout checks
+     - +24.34 (func SS)
+     - 0
+     - +9.12 (FF)
+     - n/a
+     - n/a
+     - all PASS, every figure equal to flat-6, scan-6 and layout-checks-7/8
+   * - ``power-5``
+     - 6971eee, sign-off's netlists and SPEFs
+     - idle over full load
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: lane 7.2%, top with eight lanes 10.3%, equal to power-4
+   * - ``handoff-5``, ``pictures-4``
+     - 6971eee build
+     - hand-off views, read-back, pictures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff PASS; pictures equal to the committed ones
+   * - ``ci-6``
+     - 86cb17a (with the design lists of 8129e43), fresh clone
+     - .ci/run, empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 22.8 minutes
+   * - ``release-lane-3``
+     - 63130dd (release 1.2), fresh clone, build/ empty
+     - sign-off, release bars
+     - +24.2 (FF)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 27 passed; final DEF and GDS byte for byte signoff-lane-7's; mutants 29 of 30 by the design list alone
+   * - ``release-top-2``
+     - 63130dd (release 1.2), same build
+     - sign-off, release bars
+     - +40.4 (FF)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL fribourg_ddc: 28 passed; constrained fails on its two 'tool:' rows alone; mutants 28 of 30 by the design list alone; figures equal signoff-top-7's; 140 minutes for the whole make signoff
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``, ``eco.rst``,
-``handoff.rst``, ``release_1_0.rst``, ``release_1_1.rst``.
+``handoff.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``.

@@ -11,9 +11,16 @@ and for tools that read the top's lanes as blocks. The ports and their
 behaviour are specified in Interface, and the floorplan and clocking in Plan,
 sections Floorplan and Clocks.
 
-The figures below come from the layouts named in the tables, which for release
-1.1 (commit 8304681) are those of ``release-lane-2`` and ``release-top-1``
-(``runs/release_1_1.rst``). The lane's layout is byte for byte release 1.0's,
+The figures below come from the layouts named in the tables. Release 1.2
+(commit 63130dd, ``runs/release_1_2.rst``) has the layouts of release 1.1
+(commit 8304681, ``release-lane-2`` and ``release-top-1``,
+``runs/release_1_1.rst``) byte for byte: it changes the benches' design lists
+and records only. Its whole runs (``release-lane-3``, ``release-top-2``, and
+the normal runs ``signoff-lane-7`` and ``signoff-top-7`` on the same layouts)
+and the checks of the project's own on them (``flat-7``, ``scan-8``,
+``power-5``, ``layout-checks-9`` and ``-10``, ``handoff-5``) gave release
+1.1's figures again, so the tables keep naming release 1.1's runs where they
+did. The lane's layout is byte for byte release 1.0's,
 so its figures from release 1.0's runs still hold; where a table names a run
 of release 1.0 or earlier for the top, its figure comes from the top's layout
 before release 1.1 and says so. The state of sign-off comes first, because the
@@ -27,19 +34,20 @@ top is not signed off.
      - Verdict
      - Run
    * - ``ddc_lane``
-     - SIGNOFF PASS under the release bars, 27 checks
-     - ``release-lane-2`` (release 1.1); ``signoff-lane-6`` (normal run,
-       release 1.0, same layout)
+     - SIGNOFF PASS under the release bars and in the normal run, 27 checks
+     - ``release-lane-3`` (release 1.2), ``signoff-lane-7`` (normal run,
+       same layout); ``release-lane-2`` (release 1.1)
    * - ``fribourg_ddc``
      - SIGNOFF FAIL under the release bars: 28 checks pass, constrained fails
        on exactly its two 'tool:' rows (a fault of the command in the top's
-       shift mode), which the release bars do not allow; the normal run of
-       release 1.0 gave SIGNOFF OPEN on the same rows
-     - ``release-top-1`` (release 1.1); ``signoff-top-6`` (release 1.0)
+       shift mode), which the release bars do not allow; the normal run gives
+       SIGNOFF OPEN on the same rows
+     - ``release-top-2`` (release 1.2), ``signoff-top-7`` (normal run, same
+       layout); ``release-top-1`` (release 1.1)
    * - Both levels timed as one design
      - flat timing PASS in func and shift mode at SS and FF (shift hold
        +13.99 ps at SS, +9.12 ps at FF)
-     - ``flat-6`` (release 1.1)
+     - ``flat-7`` (release 1.2's layouts), ``flat-6`` (release 1.1)
 
 Outlines
 ========
@@ -804,16 +812,18 @@ holds them at +13.62 ps at FF (``flat-6``).
      - Sign-off takes one Liberty view per corner for a macro in every mode,
        and the lane's is its func view, so the top's shift mode sees the
        lanes' 16 lane_clk and ring_clk pins without a clock. Flat shift-mode
-       timing stands in and passes (``flat-6``).
+       timing stands in and passes (``flat-7``).
    * - ``early/fribourg_ddc:constrained:input_delay/shift``
      - tool
      - Same cause, ``lane_clk_0`` to ``lane_clk_7`` and ``ring_clk`` count as
        data inputs of the lanes (9 inputs). Flat shift-mode timing stands in.
    * - ``fribourg_ddc:constrained:clock/shift``
      - tool
-     - The same fault in the whole runs (``signoff-top-6``, and
-       ``release-top-1`` under sign-off 1.6d). Flat shift-mode timing stands
-       in and passes (``flat-6``).
+     - The same fault in the whole runs (``signoff-top-7``, ``release-top-1``
+       and ``release-top-2``, sign-off 1.6d). Naming the lane's shift views
+       through the shift mode's variables does not reach the command's macro
+       views (``probe-tool-1``). Flat shift-mode timing stands in and passes
+       (``flat-7``).
    * - ``fribourg_ddc:constrained:input_delay/shift``
      - tool
      - The same fault in the whole runs. Flat shift-mode timing stands in.

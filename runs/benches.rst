@@ -253,7 +253,7 @@ Survivors that stand
   cell instances out, the synchronizer's flops among them.
 
 A rejoin on the tick, found and mended
-=====================================
+======================================
 
 The plan has the first word after a hold-off or idle written on W0[L] + s,
 with wp[L] going on from there. When that word reached its column in the same
@@ -411,7 +411,7 @@ them everywhere. Gate-level simulation of the new runs by the command was not
 run here; the hand runs on the last final netlists are above.
 
 The design lists gain apply_close and buffer_sweep (bench-lists-1)
-=====================================================================
+==================================================================
 
 Commit 8129e43 moves ``apply_close`` into the lane's design list and
 ``buffer_sweep`` into the top's, the twelfth run of each; ``scan_capture``

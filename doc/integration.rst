@@ -820,7 +820,8 @@ holds them at +13.62 ps at FF (``flat-6``).
    * - ``fribourg_ddc:constrained:clock/shift``
      - tool
      - The same fault in the whole runs (``signoff-top-7``, ``release-top-1``
-       and ``release-top-2``, sign-off 1.6d). Naming the lane's shift views
+       and ``release-top-2``, sign-off 1.6d) and in ``tool-retry-1``, the
+       check run alone on release 1.2's layouts. Naming the lane's shift views
        through the shift mode's variables does not reach the command's macro
        views (``probe-tool-1``). Flat shift-mode timing stands in and passes
        (``flat-7``).

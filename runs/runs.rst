@@ -734,6 +734,25 @@ threads gave the same routed DEF byte for byte.
      - 0
      - SIGNOFF FAIL fribourg_ddc: 28 passed; constrained fails on its two 'tool:' rows alone; mutants 28 of 30 by the design list alone; figures equal signoff-top-7's; 140 minutes for the whole make signoff
 
+   * - ``ci-7``
+     - 3f30041, fresh clone
+     - .ci/run, empty HOME
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 18.4 minutes; the top's early run lists only its two 'tool:' rows
+   * - ``tool-retry-1``
+     - 3f30041 on release 1.2's layouts (the 63130dd release build; the commits differ in records and documents alone)
+     - sign-off, constrained alone (``--only constrained``, own ``--out``), sign-off 1.6d
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - constrained OPEN, 17 of 19 items: the two 'tool:' rows in shift mode with the same messages as signoff-top-7 and release-top-2; 18,444 timed endpoints; 39 minutes
+
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,

@@ -140,3 +140,20 @@ workload first). SIGNOFF FAIL, as any partial run that fails::
 VDD reads 2.19% (15.3 mV) and passes. VSS still misses and stands in ``signoff/pending``; its
 worst point lies inside lane 1. Where the current crowds between the bumps and the lanes' pins
 was not traced in this pass.
+
+Run ``tool-retry-1``: the constrained check alone, ``signoff run signoff/fribourg_ddc.toml -j 8
+--only constrained --out build/signoff/fribourg_ddc.tool-retry``, sign-off 1.6d, at 3f30041 in
+the release 1.2 build (63130dd's layouts; the two commits differ in records and documents
+alone), in 39 minutes. It retries the two 'tool:' rows with the committed configuration.
+SIGNOFF PARTIAL, as any run with ``--only``; excerpt, with the pending reasons cut::
+
+   OPEN  constrained  17 of 19 items passed, 2333 s
+           fail input_delay/shift: 9 inputs have no set_input_delay: lane_clk_0, lane_clk_1,
+             lane_clk_2, lane_clk_3, lane_clk_4 and 4 more [open: tool: ...]
+           fail clock/shift: 16 register clock pins have no clock: u_lane0/lane_clk,
+             u_lane0/ring_clk, u_lane1/lane_clk, u_lane1/ring_clk, u_lane2/lane_clk and 11 more
+             [open: tool: ...]
+   figures: timed_endpoints=18444
+
+The messages are those of signoff-top-7 and release-top-2: the rows stay a fault of the
+command, and flat shift-mode timing (``flat-7``, PASS) stands in.

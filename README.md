@@ -87,7 +87,7 @@ Each stands in `signoff/pending` where it has a key.
 
 - constrained in the top's shift mode (two 'tool:' rows): the command's `[[macro]] lib` takes one Liberty
   view per corner for every mode, and the lane's view is its func view, so the top's shift mode sees the lanes'
-  lane_clk and ring_clk pins without a clock. It was tried again in signoff-top-7 and release-top-2 (sign-off
+  lane_clk and ring_clk pins without a clock. It was tried again in signoff-top-7, release-top-2 and tool-retry-1 (sign-off
   1.6d) with the same message, and once with the lane's shift views named through the shift mode's variables
   (probe-tool-1), which the command passes to its Tcl alone. Flat timing in shift mode stands in for it and
   passes (flat-7). Because of these rows the top fails the release bars, which allow nothing open.

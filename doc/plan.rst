@@ -180,7 +180,12 @@ wraps modulo 2^26. With s[n] sign-extended::
 This equals the FIR y[n] = sum_{m=0}^{36} g[m] s[n-m], where g is a box of 10
 convolved four times (DC gain 10^4), so ``|y| <= 2048 x 10^4 < 2^25``. A
 pipelined cascade that only delays y is allowed, as long as the value taken at
-the strobe equals y[n_k].
+the strobe equals y[n_k]. The eight comb delays of ten samples (both rails, four
+stages) are built as one ring of ten 200-bit entries, each behind its own clock
+gate: a one-hot pointer writes one entry a cycle, and each comb reads the entry
+that is about to be overwritten. Its pointer resets with the lane, not on a
+restart, so the ring stays in step with the samples as a shift register would
+(section Power budget).
 
 The timing NCO tags samples with a carry or a borrow. The strobe counts::
 
@@ -625,7 +630,9 @@ In the lane, a root ``clock_gate`` stops the front end (first stage, CIC, DC
 loop, timing loop, NCO) and the carrier gates stop the carrier branches. Their
 enables come from ungated registers. The capture history, sequencer, idle bit,
 apply handshake, gate enables and the reset and handshake synchronizers stay on
-the ungated clock. At the top, each SRAM has one ``clock_gate``. The SRAMs
+the ungated clock. Inside the gated branches, registers that take a new value
+only once per input also sit behind gates of their own (section Power budget).
+At the top, each SRAM has one ``clock_gate``. The SRAMs
 stand in a row, one over the east end of each lane, so each gate is placed in
 the row just west of its SRAM's clock pin, sized to drive the 25 fF pin
 (ICGx8DC). The read path's gate and the baseband FIFO's gate close when every
@@ -774,6 +781,53 @@ The top's analysis stops at the lanes' pins. Each lane enters it as one load
 with its sign-off power, fed through its M6 pin shapes from the top's M7; the
 lane's own grid is judged in the lane's run, against its 0.75%.
 
+Power budget
+============
+
+The lane's full-load power, in sign-off's power check at TT on the bench's
+workload run, must stay at or below 17.0 mW, 20% under release 1.2's 21.19 mW.
+Most of the lane runs once per input, so registers that take a new value once in
+ten cycles (or 24 in 40 for the MAC) are clock-gated rather than reloaded. Each
+gate is a ``clock_gate`` with ``scan_en`` as its test enable, its enable is a
+timed path, and a gated register loads in every cycle in which its value will
+later be read, so the lane's outputs do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Budget (mW)
+     - Gated
+   * - CIC
+     - 3.3
+     - comb delays as a ring of ten entries with a gate each
+   * - Four carriers
+     - 5.9
+     - NCO phase and sample, mixer products, mixer sum, MAC stages, accumulators,
+       output field (seven gates each)
+   * - Timing loop
+     - 0.6
+     - detector history and its slice, pair, sum and gain stages (five gates)
+   * - First stage, capture, DC loop
+     - 1.3
+     - DC loop update register
+   * - Sequencer, register block, port
+     - 0.2
+     -
+   * - Clock tree and other buffers
+     - 3.7
+     -
+   * - Lane
+     - 15.0
+     -
+
+The budget is the figure of runs ``power-lane-1`` and ``signoff-lane-9``
+(14.68 mW) rounded up, with the capture and first stage, which run at the full rate, as
+they were. The records of the lane's power recovery give the units before and
+after the change. Idle over full load rises as full load falls: the lane reads
+9.6% at SS (``power-lane-ratio-1``) and the top with its eight lanes 13.9%
+(``power-6``), against 15% allowed.
+
 Implementation targets
 ======================
 
@@ -851,8 +905,13 @@ mostly load-enable muxes in front of the receiver, FIFO and read-mux registers.
 The planned sizes are therefore 34,500 cells a lane at TAPS = 12 and 15,400 for
 the top's own logic, which is what the layouts are judged against. Nothing is
 padded or left out to reach a size. The sign-off limits give 54,000 and 24,000
-cells as the base of the command's size check, and both levels sit at 0.64 of
-that figure.
+cells as the base of the command's size check, and both levels sat at 0.64 of
+that figure in release 1.2.
+
+The power change of release 1.3 (86eb076) brought the lane to 32,616 cells at
+TAPS = 12, with the same 9,350 registers: the comb delays lost the inverters
+between their stages, and the load-enable muxes behind the new gates went, while
+the ring's read added its AND-OR. TAPS = 12 stays the nearest to 27,000.
 
 Reference model and vectors
 ===========================

@@ -25,25 +25,33 @@ module carrier_branch #(
   wire datapath_rst_n = rst_n && !restart;
 
   // NCO
+  // The phase, the angle and the input sample load once per input, behind one clock gate. The
+  // gate also opens for the reset, which only the phase takes.
   reg [31:0]        theta;
   reg [9:0]         angle;
   reg signed [15:0] sample_i;
   reg signed [15:0] sample_q;
+  wire              sample_clock;
 
-  always @(posedge clk) begin
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (z_valid || !datapath_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clock)
+  );
+
+  always @(posedge sample_clock) begin
     if (!datapath_rst_n) begin
       theta <= 32'd0;
-    end else if (z_valid) begin
+    end else begin
       theta <= theta + frequency;
     end
   end
 
-  always @(posedge clk) begin
-    if (z_valid) begin
-      angle <= theta[31:22];
-      sample_i <= z_i;
-      sample_q <= z_q;
-    end
+  always @(posedge sample_clock) begin
+    angle <= theta[31:22];
+    sample_i <= z_i;
+    sample_q <= z_q;
   end
 
   // MIXER SEQUENCE
@@ -100,6 +108,16 @@ module carrier_branch #(
     take_cos <= mix_step[0] || mix_step[2];
   end
 
+  // The products run from step 1 to step 5 behind their own gate.
+  wire mix_clock;
+
+  clock_gate u_mix_gate (
+    .clk         (clk),
+    .enable      (mix_step[1] || mix_step[2] || mix_step[3] || mix_step[4] || mix_step[5]),
+    .test_enable (scan_en),
+    .gated_clk   (mix_clock)
+  );
+
   wire signed [15:0] mix_operand = take_i ? sample_i : sample_q;
   wire [14:0]        mix_magnitude = take_cos ? cos_magnitude : sin_magnitude;
   reg  signed [19:0] mix_partial0;
@@ -108,7 +126,7 @@ module carrier_branch #(
   reg  signed [18:0] mix_partial3;
   reg  signed [30:0] mix_product;
 
-  always @(posedge clk) begin
+  always @(posedge mix_clock) begin
     mix_partial0 <= mix_operand * $signed({1'b0, mix_magnitude[3:0]});
     mix_partial1 <= mix_operand * $signed({1'b0, mix_magnitude[7:4]});
     mix_partial2 <= mix_operand * $signed({1'b0, mix_magnitude[11:8]});
@@ -120,7 +138,7 @@ module carrier_branch #(
   wire signed [30:0] mix_term2 = {{3{mix_partial2[19]}}, mix_partial2, 8'd0};
   wire signed [30:0] mix_term3 = {mix_partial3, 12'd0};
 
-  always @(posedge clk) begin
+  always @(posedge mix_clock) begin
     mix_product <= mix_term0 + mix_term1 + mix_term2 + mix_term3;
   end
 
@@ -133,10 +151,17 @@ module carrier_branch #(
   wire signed [32:0] mix_product_wide = {{2{mix_product[30]}}, mix_product};
   wire signed [32:0] mix_term = mix_subtract ? -mix_product_wide : mix_product_wide;
 
-  always @(posedge clk) begin
-    if (mix_accumulate) begin
-      mix_sum <= mix_base + mix_term;
-    end
+  wire               mix_sum_clock;
+
+  clock_gate u_mix_sum_gate (
+    .clk         (clk),
+    .enable      (mix_accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (mix_sum_clock)
+  );
+
+  always @(posedge mix_sum_clock) begin
+    mix_sum <= mix_base + mix_term;
   end
 
   wire [17:0] mix_rounded = mix_sum[32:15];
@@ -255,6 +280,7 @@ module carrier_branch #(
   reg signed [15:0] mac_coefficient;
   reg signed [15:0] mac_sample;
   reg               read_valid;
+  reg               product_valid;
   reg               read_rail;
   reg               read_first;
   reg               read_last;
@@ -276,8 +302,17 @@ module carrier_branch #(
 
   wire [31:0] slot_value = samples_padded[32*read_slot +: 32];
 
-  // Loaded every cycle: outside a word the tap and slot stand still, so the registers hardly toggle.
-  always @(posedge clk) begin
+  // The read, product and sum stages share one gate, open from the first read to the last sum.
+  wire mac_clock;
+
+  clock_gate u_mac_gate (
+    .clk         (clk),
+    .enable      (mac_run || read_valid || product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mac_clock)
+  );
+
+  always @(posedge mac_clock) begin
     mac_coefficient <= coefficients_padded[16*mac_tap +: 16];
     mac_sample <= mac_rail ? slot_value[31:16] : slot_value[15:0];
   end
@@ -290,7 +325,7 @@ module carrier_branch #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge mac_clock) begin
     read_rail <= mac_rail;
     read_first <= mac_tap == LAST_SLOT;
     read_last <= mac_rail && mac_tap == {SLOT_BITS{1'b0}};
@@ -303,7 +338,6 @@ module carrier_branch #(
   reg signed [19:0] mac_partial2;
   reg signed [19:0] mac_partial3;
   reg signed [31:0] mac_product;
-  reg               product_valid;
   reg               product_rail;
   reg               product_first;
   reg               product_last;
@@ -312,7 +346,7 @@ module carrier_branch #(
   reg               sum_first;
   reg               sum_last;
 
-  always @(posedge clk) begin
+  always @(posedge mac_clock) begin
     mac_partial0 <= mac_coefficient * $signed({1'b0, mac_sample[3:0]});
     mac_partial1 <= mac_coefficient * $signed({1'b0, mac_sample[7:4]});
     mac_partial2 <= mac_coefficient * $signed({1'b0, mac_sample[11:8]});
@@ -324,7 +358,7 @@ module carrier_branch #(
   wire signed [31:0] mac_term2 = {{4{mac_partial2[19]}}, mac_partial2, 8'd0};
   wire signed [31:0] mac_term3 = {mac_partial3, 12'd0};
 
-  always @(posedge clk) begin
+  always @(posedge mac_clock) begin
     mac_product <= mac_term0 + mac_term1 + mac_term2 + mac_term3;
   end
 
@@ -338,10 +372,13 @@ module carrier_branch #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge mac_clock) begin
     product_rail <= read_rail;
     product_first <= read_first;
     product_last <= read_last;
+  end
+
+  always @(posedge clk) begin
     sum_rail <= product_rail;
     sum_first <= product_first;
     sum_last <= product_last;
@@ -357,16 +394,29 @@ module carrier_branch #(
   wire signed [35:0] mac_product_wide = {{4{mac_product[31]}}, mac_product};
   wire signed [35:0] mac_sum = mac_base + mac_product_wide;
 
-  always @(posedge clk) begin
-    if (sum_valid && !sum_rail) begin
-      accumulator_i <= mac_sum;
-    end
+  wire               accumulator_i_clock;
+  wire               accumulator_q_clock;
+
+  clock_gate u_accumulator_i_gate (
+    .clk         (clk),
+    .enable      (sum_valid && !sum_rail),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_i_clock)
+  );
+
+  clock_gate u_accumulator_q_gate (
+    .clk         (clk),
+    .enable      (sum_valid && sum_rail),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_q_clock)
+  );
+
+  always @(posedge accumulator_i_clock) begin
+    accumulator_i <= mac_sum;
   end
 
-  always @(posedge clk) begin
-    if (sum_valid && sum_rail) begin
-      accumulator_q <= mac_sum;
-    end
+  always @(posedge accumulator_q_clock) begin
+    accumulator_q <= mac_sum;
   end
 
   always @(posedge clk) begin
@@ -387,10 +437,17 @@ module carrier_branch #(
   wire [15:0] out_i = over_i ? 16'h7fff : (under_i ? 16'h8000 : rounded_i[15:0]);
   wire [15:0] out_q = over_q ? 16'h7fff : (under_q ? 16'h8000 : rounded_q[15:0]);
 
-  always @(posedge clk) begin
-    if (accumulated_last) begin
-      field <= field_keep ? {out_q, out_i} : 32'd0;
-    end
+  wire        field_clock;
+
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (accumulated_last),
+    .test_enable (scan_en),
+    .gated_clk   (field_clock)
+  );
+
+  always @(posedge field_clock) begin
+    field <= field_keep ? {out_q, out_i} : 32'd0;
   end
 
   always @(posedge clk) begin

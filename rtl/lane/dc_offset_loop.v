@@ -2,6 +2,7 @@
 module dc_offset_loop (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [15:0] x_i,
   input  wire [15:0] x_q,
   input  wire        strobe,
@@ -39,6 +40,17 @@ module dc_offset_loop (
     end
   end
 
+  // UPDATE GATE
+  // The updates are formed only in the cycle after z changes, and read in the next.
+  wire update_clock;
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (z_valid),
+    .test_enable (scan_en),
+    .gated_clk   (update_clock)
+  );
+
   // RAILS
   wire [31:0] inputs;
   wire [31:0] outputs;
@@ -75,7 +87,7 @@ module dc_offset_loop (
       assign accumulator_sum       = {accumulator[23], accumulator} + {update[23], update};
       assign accumulator_saturated = (accumulator_sum[24] == accumulator_sum[23]) ? accumulator_sum[23:0] : {accumulator_sum[24], {23{~accumulator_sum[24]}}};
 
-      always @(posedge clk) begin
+      always @(posedge update_clock) begin
         update <= $signed({z, 8'd0}) >>> dc_shift;
       end
 

@@ -158,6 +158,7 @@ module ddc_lane #(
     .clk            (lane_clock),
     .clk_front      (front_clock),
     .rst_n          (lane_reset_n),
+    .scan_en        (scan_en),
     .lane_data      (lane_data),
     .dc_shift       (dc_shift),
     .tl_enable      (tl_enable),

@@ -3,6 +3,7 @@ module lane_frontend (
   input  wire        clk,
   input  wire        clk_front,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [15:0] lane_data,
   input  wire [3:0]  dc_shift,
   input  wire        tl_enable,
@@ -68,19 +69,22 @@ module lane_frontend (
   );
 
   cic_decimator u_cic (
-    .clk      (clk_front),
-    .rst_n    (front_rst_n),
-    .half_i   (half_i),
-    .half_q   (half_q),
-    .half_tag (half_tag),
-    .x_i      (x_i),
-    .x_q      (x_q),
-    .lead_tag (lead_tag)
+    .clk        (clk_front),
+    .rst_n      (front_rst_n),
+    .line_rst_n (rst_n),
+    .scan_en    (scan_en),
+    .half_i     (half_i),
+    .half_q     (half_q),
+    .half_tag   (half_tag),
+    .x_i        (x_i),
+    .x_q        (x_q),
+    .lead_tag   (lead_tag)
   );
 
   dc_offset_loop u_dc_loop (
     .clk           (clk_front),
     .rst_n         (front_rst_n),
+    .scan_en       (scan_en),
     .x_i           (x_i),
     .x_q           (x_q),
     .strobe        (strobe),
@@ -100,6 +104,7 @@ module lane_frontend (
   timing_loop u_timing_loop (
     .clk          (clk_front),
     .rst_n        (front_rst_n),
+    .scan_en      (scan_en),
     .z_valid      (z_valid),
     .z_detect     (z_detect),
     .z_i          (z_i),

@@ -2,6 +2,7 @@
 module timing_loop (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        z_valid,
   input  wire        z_detect,
   input  wire [15:0] z_i,
@@ -22,16 +23,81 @@ module timing_loop (
   reg  [16:0] difference_i;
   reg  [16:0] difference_q;
 
+  // Each stage below loads only in the cycle after its inputs change, once per output, behind
+  // a clock gate of its own; in the other cycles it would load the value that it holds.
+  wire history_clock;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (z_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clock)
+  );
+
+  always @(posedge history_clock) begin
+    difference_i <= {z_i[15], z_i} - {before_i[15], before_i};
+    difference_q <= {z_q[15], z_q} - {before_q[15], before_q};
+    before_i     <= last_i;
+    before_q     <= last_q;
+    last_i       <= z_i;
+    last_q       <= z_q;
+  end
+
+  // STAGE CONTROL
+  reg  [6:0]  stage_valid;
+  reg  [6:0]  stage_detect;
+  reg         enable_integral;
+  reg         enable_value;
+
   always @(posedge clk) begin
-    if (z_valid) begin
-      difference_i <= {z_i[15], z_i} - {before_i[15], before_i};
-      difference_q <= {z_q[15], z_q} - {before_q[15], before_q};
-      before_i     <= last_i;
-      before_q     <= last_q;
-      last_i       <= z_i;
-      last_q       <= z_q;
+    if (!rst_n) begin
+      stage_valid     <= 7'd0;
+      stage_detect    <= 7'd0;
+      enable_integral <= 1'b0;
+      enable_value    <= 1'b0;
+    end else begin
+      stage_valid     <= {stage_valid[5:0], z_valid};
+      stage_detect    <= {stage_detect[5:0], z_detect};
+      enable_integral <= tl_enable;
+      enable_value    <= enable_integral;
     end
   end
+
+  // STAGE GATES
+  // The slices load one cycle after z_valid and the pairs two. The sums and the error share a
+  // gate, as do the gain terms and their delayed copies.
+  wire slice_clock;
+  wire pair_clock;
+  wire sum_clock;
+  wire term_clock;
+
+  clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clock)
+  );
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2] || stage_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4] || stage_valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (term_clock)
+  );
 
   // DETECTOR PRODUCTS
   // The difference is cut into three unsigned slices and a signed top slice (bits 4:0, 8:5, 12:9
@@ -63,7 +129,7 @@ module timing_loop (
   reg  [19:0] slice_q2;
   reg  [19:0] slice_q3;
 
-  always @(posedge clk) begin
+  always @(posedge slice_clock) begin
     slice_i0 <= slice_product_i0;
     slice_i1 <= slice_product_i1;
     slice_i2 <= slice_product_i2;
@@ -79,7 +145,7 @@ module timing_loop (
   reg  [24:0] pair_low_q;
   reg  [23:0] pair_high_q;
 
-  always @(posedge clk) begin
+  always @(posedge pair_clock) begin
     pair_low_i  <= {{4{slice_i0[20]}}, slice_i0} + {slice_i1, 5'd0};
     pair_high_i <= {{4{slice_i2[19]}}, slice_i2} + {slice_i3, 4'd0};
     pair_low_q  <= {{4{slice_q0[20]}}, slice_q0} + {slice_q1, 5'd0};
@@ -90,7 +156,7 @@ module timing_loop (
   reg  [32:0] product_q;
   reg  [33:0] error;
 
-  always @(posedge clk) begin
+  always @(posedge sum_clock) begin
     product_i <= {{8{pair_low_i[24]}}, pair_low_i} + {pair_high_i, 9'd0};
     product_q <= {{8{pair_low_q[24]}}, pair_low_q} + {pair_high_q, 9'd0};
     error     <= {product_i[32], product_i} + {product_q[32], product_q};
@@ -119,32 +185,12 @@ module timing_loop (
   reg         proportional_sign;
   reg  [24:0] proportional_delayed;
 
-  always @(posedge clk) begin
+  always @(posedge term_clock) begin
     term_sign            <= error[33];
     integral_term        <= integral_clamped;
     proportional_term    <= proportional_clamped;
     proportional_sign    <= term_sign;
     proportional_delayed <= proportional_term;
-  end
-
-  // STAGE CONTROL
-  reg  [6:0]  stage_valid;
-  reg  [6:0]  stage_detect;
-  reg         enable_integral;
-  reg         enable_value;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid     <= 7'd0;
-      stage_detect    <= 7'd0;
-      enable_integral <= 1'b0;
-      enable_value    <= 1'b0;
-    end else begin
-      stage_valid     <= {stage_valid[5:0], z_valid};
-      stage_detect    <= {stage_detect[5:0], z_detect};
-      enable_integral <= tl_enable;
-      enable_value    <= enable_integral;
-    end
   end
 
   // LOOP FILTER

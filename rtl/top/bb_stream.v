@@ -37,13 +37,12 @@ module bb_stream (
   wire [3:0] credit_up = credit + 4'd1;
   wire [3:0] credit_down = credit - 4'd1;
 
+  // Both steps load under one condition, because an else-if chain reads as a select with an x default.
   always @(posedge clk) begin
     if (!rst_n) begin
       credit <= CREDITS;
-    end else if (accept && !issue) begin
-      credit <= credit_up;
-    end else if (issue && !accept) begin
-      credit <= credit_down;
+    end else if (accept != issue) begin
+      credit <= issue ? credit_down : credit_up;
     end
   end
 
@@ -74,10 +73,8 @@ module bb_stream (
       pending <= 5'd0;
     end else if (overflow) begin
       pending <= pending_dropped;
-    end else if (slot_valid && !issue) begin
-      pending <= pending_up;
-    end else if (issue && !slot_valid) begin
-      pending <= pending_down;
+    end else if (slot_valid != issue) begin
+      pending <= issue ? pending_down : pending_up;
     end
   end
 

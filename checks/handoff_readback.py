@@ -264,6 +264,18 @@ def move_load(options):
     return moved
 
 
+def add_source(options):
+    """Puts a line that sources FILE after an SDC's current_design, as an SDC that leans on a helper has."""
+    added = False
+    with open(options.input) as source, open(options.output, "w") as sink:
+        for line in source:
+            sink.write(line)
+            if not added and line.startswith("current_design "):
+                sink.write(f"source {options.file}\n")
+                added = True
+    return added
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("layout", help="the GDS's top cell against the LEF")
@@ -286,6 +298,8 @@ command.add_argument("--driver", required=True, help="pattern of the buffer's in
 command.add_argument("--lane", required=True, help="the lane instance whose pin feeds the buffer")
 command.add_argument("--from", dest="source", required=True, help="the receiver's instance prefix")
 command.add_argument("--to", dest="target", required=True)
+command = commands.add_parser("add-source")
+command.add_argument("--file", required=True, help="the file that the SDC sources")
 for name, command in commands.choices.items():
     if name != "layout":
         command.add_argument("--in", dest="input", required=True)
@@ -295,7 +309,7 @@ options = parser.parse_args()
 if options.command == "layout":
     sys.exit(check_layout(options))
 damage = {"rename-pin": rename_pin, "remove-net": remove_net, "widen-gds": widen_gds, "swap-pins": swap_pins,
-          "move-load": move_load}
+          "move-load": move_load, "add-source": add_source}
 if not damage[options.command](options):
     sys.exit(f"handoff_readback: {options.command} found nothing to change in {options.input}")
 print(f"handoff_readback: {options.output} written ({options.command})")

@@ -209,11 +209,125 @@ check's verdict::
 The new case needs a layout with such a buffer behind lane 0; on one without, its damage step
 stops with "found nothing to change", and ``make handoff-bad`` fails.
 
+SDCs that stand alone
+=====================
+
+Up to ``handoff-5`` the hand-off carried copies of ``constraints/LEVEL.MODE.sdc``. These source
+the sign-off command's SDC helper for ``at_mean_arrival``, which counts the ring, scan and
+baseband budgets from the register nearest the mean clock arrival of the layout. The chip team
+has no such helper, so it could not read them.
+
+From a6afa75 and 33eaf93, ``make handoff`` writes one SDC for each level, mode and corner,
+``LEVEL_MODE_CORNER.sdc``. OpenROAD reads the project's SDC on the hand-off's own netlist and
+SPEF with the helper, as sign-off does (one corner a session, the tree taken as built), and
+OpenSTA's ``write_sdc`` writes it back. Every budget then names the register that the helper
+chose, and every query the objects that it found. The helper chooses per corner, so the SS, TT
+and FF files of a mode differ in their reference pins alone. The values are in ps and fF, the
+kit's units, as in the project's SDCs. Two details decide the choice of register:
+
+- The LEFs are read as well. The helper leaves macros out of a clock's sinks only where the
+  database knows them. Read in plain OpenSTA, the top's func SDC counted 173 ring_clk sinks at
+  SS instead of 165, the lanes' ring_clk pins among them, chose another register for the ring
+  ports, and gave 72 endpoint rows different from the OpenROAD session.
+- The kit's clock gates lose the condition on their falling arc (ENA or SE) in both sessions, as
+  sign-off and flat timing read them. With it, OpenSTA passes no edge through a gate whose SE
+  is held at 1 in shift mode.
+
+The read-back reads each of the twelve SDCs in an OpenSTA session started with ``env -i``,
+whose environment holds only PATH and the check's inputs (``checks/handoff_constraints.tcl``).
+The file is first run in a safe interpreter that knows SDC commands and object queries alone,
+so ``source``, any Tcl command or helper procedure and any word that names a file is a fault.
+Neither of the helper's procedures may exist before or after the real reading, the SDC may
+define no procedure of its own and must read without a warning, and the timing must equal what
+the project's SDC gave when the file was written, clock by clock and endpoint by endpoint
+(worst slack by check and capturing clock, in 0.1 fs).
+
+Run ``handoff-6`` is ``make handoff THREADS=4`` at 33eaf93 on a copy of release 1.2's build
+(layouts of 63130dd), with ``build/handoff`` emptied first. Make held the layout stages and the
+lane's views with ``-o``, as in ``handoff-1``, because the stamps of release 1.2's layouts record
+THREADS=8. It took 7 min 15 s: the lane's hand-off and SDCs 2 min, the top's hand-off 1 min 25 s,
+the top's SDCs 1 min 7 s and the read-back 2 min 40 s. The same command at bd3382b, without the
+SDCs, took 5 min 17 s on this build. Every check passed::
+
+    handoff_readback: ddc_lane func SS text: 272 SDC commands, 36 budgets against 1 reference pin, nothing else
+    handoff_readback: ddc_lane func SS timing: setup 18932 endpoints, worst 24.3366 ps, hold 18776 endpoints, worst 26.1645 ps, 38647 rows, 0 differ from the project's SDC
+    handoff_readback: ddc_lane func SS constraints PASS
+    handoff_readback: fribourg_ddc shift FF text: 623 SDC commands, 298 budgets against 1 reference pin, nothing else
+    handoff_readback: fribourg_ddc shift FF timing: setup 9278 endpoints, worst 4049.9067 ps, hold 5157 endpoints, worst 13.2648 ps, 15174 rows, 0 differ from the project's SDC
+    handoff_readback: fribourg_ddc shift FF constraints PASS
+    handoff: PASS
+
+The parasitics, layout and pin order checks gave the lines of ``handoff-5``.
+
+.. list-table:: Hand-off SDCs in ``handoff-6`` (worst slack in ps at SS, TT, FF)
+   :header-rows: 1
+
+   * - SDC
+     - Lines
+     - Budgets with a reference pin
+     - Endpoints, setup and hold
+     - Worst setup
+     - Worst hold
+   * - ``ddc_lane_func``
+     - 588
+     - 36 (ring ports)
+     - 18,932 and 18,776
+     - 24.34, 120.10, 24.24
+     - 26.16, 15.53, 9.12
+   * - ``ddc_lane_shift``
+     - 9,885
+     - 292
+     - 18,929 and 9,589
+     - 4412.49, 4544.55, 4590.57
+     - 26.16, 15.53, 9.12
+   * - ``fribourg_ddc_func``
+     - 3,350
+     - 304 (268 on core_clk, 36 on ring_clk)
+     - 9,281 and 9,168
+     - 41.71, 133.01, 40.43
+     - 29.42, 18.07, 13.26
+   * - ``fribourg_ddc_shift``
+     - 4,824
+     - 298
+     - 9,278 and 5,157
+     - 3085.54, 3701.10, 4049.91
+     - 14.61, 14.23, 13.26
+
+Every one of the twelve gave no row different from the project's SDC. We also compared the
+written files once with sign-off's own record of the constraints as it read them (the
+``effective.sdc`` of each mode and corner in ``release-lane-3`` and ``release-top-2``). All
+twelve pairs have the same lines and the same reference pins, and every number is equal once
+sign-off's ns are taken as ps. The worst slacks at FF agree with those runs' figures (lane
++24.2 and +9.1 ps, top +40.4 and +13.3 ps). This comparison is not part of ``make handoff``.
+
+``handoff-bad-3`` is ``make handoff-bad`` right after it (2 min 5 s). Its new case,
+``sourced_helper``, is the lane's ``ddc_lane_func_SS.sdc`` with a line after
+``current_design`` that sources a missing file. The read-back rejects it by its verdict, and the
+six older cases are rejected as before::
+
+    handoff_readback: ddc_lane func SS constraints FAIL (4 failures)
+      source is no SDC command (1 in the file, the first 'source /work/wt-handoff/build/handoff/bad/sdc_helper.tcl')
+      source names a file: /work/wt-handoff/build/handoff/bad/sdc_helper.tcl
+      reading the SDC: Error: ddc_lane_func_SS.sdc, 5 couldn't read file "/work/wt-handoff/build/handoff/bad/sdc_helper.tcl": no such file or directory
+      not timed, because the SDC was not read
+
+In development the check also rejected the top's own ``constraints/fribourg_ddc.func.sdc``, read
+where the helper is installed: its Tcl variables, the helper's procedures and namespace, and the
+72 rows of the plain OpenSTA reading above were each a failure.
+
 Not checked
 ===========
 
-- The SDCs are the flow's own and source the sign-off command's SDC helper for
-  ``at_mean_arrival``, so the receiving team needs that helper or its equal.
+- The hand-off SDCs carry no comments. The reason for each exception stands in the project's
+  SDCs and in the integration notes (Modes and port budgets).
+- Both the writer and the read-back read the clock gates without their arc condition. A timer
+  that reads the kit's Liberty as it is leaves the registers behind the gates unclocked in
+  shift mode, whatever the SDC.
+- The timing comparison holds the written SDC to the project's SDC on the hand-off's own
+  netlist, SPEF and Liberty. The comparison with sign-off's record was made once by hand, for
+  release 1.2's layouts, and the layouts of a later release need it again.
+- The read-back session is kept away from the helper by its environment. The helper's folder
+  stays on the machine, and the check finds a use of it by the text and by the reading.
 - The kit's extraction rules have one corner, so the SPEF of each corner is the
   same file. Up to release 1.0 these SPEFs were the router's extraction, which
   differs from sign-off's; from release 1.1 they are extracted as sign-off
@@ -221,7 +335,8 @@ Not checked
   file by file with sign-off's own.
 - The timing model leaves out path exceptions with ``-through`` or ``-to`` and
   says that the model may then be too tight. The views were not compared with
-  flat timing.
+  flat timing here. ``view-flat-1`` compares them since (record Lane views against
+  flat timing) and finds them optimistic.
 - The GDS check reads the pins and outline of the top cell only. What lies
   inside is judged by sign-off's DRC and LVS.
 - The lane's views come from its route stage, so the hand-off stops if the

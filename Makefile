@@ -460,6 +460,88 @@ flat-timing-bad: $(FLAT_ESTIMATES)
 	$(call flat_bad,missing_spef,func,SS,LANE_SPEF=$(FLAT)/bad/missing/SS.spef,missing input .*missing/SS.spef)
 	$(call flat_bad,wrong_spef,func,SS,TOP_SPEF=$(FLAT_LANE_PARASITICS)/SS.spef,[0-9]+ of [0-9]+ drivers with loads have no parasitics)
 
+# VIEWS AGAINST FLAT TIMING
+# Every lane pin is timed twice in each mode at SS, TT and FF: through the lane's Liberty view
+# in every lane, as the top's sign-off times it, and flat, as flat-timing reads both levels
+# (checks/view_timing.tcl). checks/view_timing.py compares the slacks of setup and hold with the
+# data rising and falling at the pin. A view slack above the flat one fails, and so does an arc
+# that flat times and the view does not. The flat sessions take their inputs from the FLAT
+# settings above and are kept while a content stamp of those inputs holds; the view sessions,
+# about a minute each, run every time. It runs outside CI, one thread a session and THREADS
+# sessions side by side: about 17 minutes at THREADS=3 or 4 with the flat sessions to run, and
+# a minute and a half with them kept.
+.PHONY: view-vs-flat view-vs-flat-bad
+VIEW_FLAT         := $(BUILD)/view_flat
+VIEW_FLAT_MODES   := func shift
+VIEW_FLAT_CORNERS := SS TT FF
+VIEW_FLAT_CASES   := $(foreach mode,$(VIEW_FLAT_MODES),$(foreach corner,$(VIEW_FLAT_CORNERS),$(mode)_$(corner)))
+VIEW_FLAT_INPUTS   = $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) $(ASAP7_LIB)/fakeram_256x128.lib \
+  $(foreach corner,$(VIEW_FLAT_CORNERS),$(FLAT_LANE_PARASITICS)/$(corner).spef $(FLAT_TOP_PARASITICS)/$(corner).spef \
+    $(call asap7_libs,$(corner))) \
+  $(wildcard constraints/*.sdc) $(wildcard $(SDC_DIR)/*.tcl) checks/flat_timing.tcl checks/view_timing.tcl
+
+# $(call view_flat_session,side,case,folder[,lane view]) writes FOLDER/CASE.log and FOLDER/CASE/pins.tsv.
+view_flat_mode   = $(word 1,$(subst _, ,$(1)))
+view_flat_corner = $(word 2,$(subst _, ,$(1)))
+view_flat_lib    = $(LANE_VIEWS)/ddc_lane_$(if $(filter shift,$(call view_flat_mode,$(1))),shift_)$(call view_flat_corner,$(1)).lib
+view_flat_session = SIDE=$(1) MODE=$(call view_flat_mode,$(2)) CORNER=$(call view_flat_corner,$(2)) OUT=$(3)/$(2) THREADS=1 \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_VIEW=$(or $(4),$(call view_flat_lib,$(2))) \
+  TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(call view_flat_corner,$(2)).spef \
+  LANE_SPEF=$(FLAT_LANE_PARASITICS)/$(call view_flat_corner,$(2)).spef UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) \
+  EXTRA_SDC="$(wildcard constraints/fribourg_ddc.flat.$(call view_flat_mode,$(2)).sdc)" \
+  $(STA) -no_init -exit checks/view_timing.tcl > $(3)/$(2).log 2>&1
+
+$(VIEW_FLAT)/flat/inputs.md5: FORCE
+	$(call content_stamp,$(VIEW_FLAT_INPUTS),$(STA) $(shell $(STA) -version) $(FLAT_UNANNOTATED_PCT))
+
+# A session that fails leaves no table, so that the next run repeats it.
+$(VIEW_FLAT)/flat/%/pins.tsv: $(VIEW_FLAT)/flat/inputs.md5
+	@echo "flat session $* in $(@D)"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call view_flat_session,flat,$*,$(VIEW_FLAT)/flat) || { rm -f $@; tail -n 5 $(VIEW_FLAT)/flat/$*.log; exit 1; }
+
+$(VIEW_FLAT)/view/%/pins.tsv: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call view_flat_session,view,$*,$(VIEW_FLAT)/view) || { rm -f $@; tail -n 5 $(VIEW_FLAT)/view/$*.log; exit 1; }
+
+.PRECIOUS: $(VIEW_FLAT)/flat/%/pins.tsv $(VIEW_FLAT)/flat/inputs.md5
+
+# The comparison runs after every session, those that failed included, and reports each case.
+view-vs-flat:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -s -k -j $(THREADS) $(foreach case,$(VIEW_FLAT_CASES),$(VIEW_FLAT)/flat/$(case)/pins.tsv) \
+	  $(foreach case,$(VIEW_FLAT_CASES),$(VIEW_FLAT)/view/$(case)/pins.tsv) || true; \
+	status=0; $(PYTHON) checks/view_timing.py compare --view $(VIEW_FLAT)/view --flat $(VIEW_FLAT)/flat \
+	  --modes $(VIEW_FLAT_MODES) --corners $(VIEW_FLAT_CORNERS) --out $(VIEW_FLAT) > $(VIEW_FLAT)/compare.log 2>&1 || status=$$?; \
+	awk 'NF == 0 { blank++ } blank < 2' $(VIEW_FLAT)/compare.log | grep -v '^$$'; echo; \
+	grep -E '^[a-z]+ [A-Z]+: |^view_timing: ' $(VIEW_FLAT)/compare.log; \
+	echo "details in $(VIEW_FLAT)/summary.txt, every arc in $(VIEW_FLAT)/arcs.tsv, $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && tail -n 1 $(VIEW_FLAT)/compare.log | grep -q '^view_timing: PASS$$'
+
+# The bad case is a copy of the func SS view with the rise table of the setup check from lane_clk
+# to lane_data[0] lowered by 25 ps, as if the lane's capture path were that much shorter. Its
+# comparison with the flat session of func SS must fail, and must show that arc optimistic by the
+# 25 ps against the view as written in every lane.
+VIEW_FLAT_BAD := $(VIEW_FLAT)/bad
+
+view-vs-flat-bad: $(VIEW_FLAT)/flat/func_SS/pins.tsv
+	@rm -rf $(VIEW_FLAT_BAD) && mkdir -p $(VIEW_FLAT_BAD)/written/view $(VIEW_FLAT_BAD)/edited/view
+	@$(PYTHON) checks/view_timing.py faster --lib $(LANE_VIEWS)/ddc_lane_SS.lib --pin 'lane_data[0]' --related lane_clk \
+	  --timing-type setup_rising --table rise_constraint --by 25 --out $(VIEW_FLAT_BAD)/ddc_lane_SS.lib
+	@( $(call view_flat_session,view,func_SS,$(VIEW_FLAT_BAD)/written/view) ) & \
+	( $(call view_flat_session,view,func_SS,$(VIEW_FLAT_BAD)/edited/view,$(VIEW_FLAT_BAD)/ddc_lane_SS.lib) ) & wait
+	@for copy in written edited; do \
+	  $(PYTHON) checks/view_timing.py compare --view $(VIEW_FLAT_BAD)/$$copy/view --flat $(VIEW_FLAT)/flat \
+	    --modes func --corners SS --out $(VIEW_FLAT_BAD)/$$copy > $(VIEW_FLAT_BAD)/$$copy/compare.log 2>&1; \
+	  echo $$? > $(VIEW_FLAT_BAD)/$$copy/status; \
+	done
+	@if test "$$(cat $(VIEW_FLAT_BAD)/edited/status)" != 1 || ! grep -q '^view_timing: FAIL$$' $(VIEW_FLAT_BAD)/edited/compare.log; then \
+	  tail -n 20 $(VIEW_FLAT_BAD)/edited/compare.log >&2; echo "view_timing did not reject the edited view by its verdict" >&2; exit 1; fi
+	@echo "view_timing rejects the edited view:"; \
+	grep -E '^func SS: |optimistic: lane_data setup rise' $(VIEW_FLAT_BAD)/edited/compare.log | sed 's/^/  /'
+	@$(PYTHON) checks/view_timing.py edited --written $(VIEW_FLAT_BAD)/written/arcs.tsv --edited $(VIEW_FLAT_BAD)/edited/arcs.tsv \
+	  --pin 'lane_data[0]' --check setup --edge rise --by 25
+
 # POWER RATIO
 # Idle over full-load standard-cell power of each level, from the benches' idle and workload runs
 # on the netlist (POWER_ACTIVITY=rtl runs the RTL instead and carries the registers over by name,
@@ -479,6 +561,8 @@ POWER_NETLIST_fribourg_ddc ?= $(BUILD)/fribourg_ddc/synth/synth.v
 POWER_SPEF_ddc_lane        ?=
 POWER_SPEF_fribourg_ddc    ?=
 POWER_WORK                 := $(BUILD)/checks/power_ratio
+# The top's trace of eight lanes with their gated stages ran past 600 s beside a sign-off run.
+POWER_RUN_SECONDS          ?= 1800
 
 # The netlist's C++ is compiled without optimization: at the default level the top's took about
 # 45 minutes on two threads, and the runs take seconds either way.
@@ -488,7 +572,7 @@ POWER_BUILD_OPTIONS := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAG
 power_ratio = $(PYTHON) checks/power_ratio.py $(1) --config signoff/$(1).toml --work $(2) \
   --models $(SIM_MODELS) --compile "$(call verilator_build,$(2)/files.f,power_trace,$(2)/obj) $(POWER_BUILD_OPTIONS)" \
   --netlist $(POWER_NETLIST_$(1)) --sdc $($(1)_SDC) --lib $(POWER_LIBS) --corner $(POWER_CORNER) \
-  --activity $(POWER_ACTIVITY) --sta "$(STA)" $(if $(POWER_SPEF_$(1)),--spef $(POWER_SPEF_$(1))) $(3)
+  --activity $(POWER_ACTIVITY) --sta "$(STA)" --run-seconds $(POWER_RUN_SECONDS) $(if $(POWER_SPEF_$(1)),--spef $(POWER_SPEF_$(1))) $(3)
 
 # $(call power_verdict,level,log)
 power_verdict = grep -E '^power_ratio: |^  ' $(2); \

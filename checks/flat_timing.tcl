@@ -3,6 +3,9 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "flat"}]
+# A script that sources this one for the flat design alone (checks/view_timing.tcl) sets
+# flat_load_only, and takes over once every constraint is read.
+set load_only [expr {[info exists ::flat_load_only] && $::flat_load_only}]
 # The SDCs run at global level and set variables of their own (lane, lanes), so these names differ.
 set top_level fribourg_ddc
 set lane_level ddc_lane
@@ -89,8 +92,10 @@ switch $level {
   flat {
     set extra_sdc [setting EXTRA_SDC]
     set untimed_dir [setting UNTIMED $out/..]
-    lappend inputs $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(TOP_SPEF) $::env(LANE_SPEF) \
-      $::env(SCHEDULE) $untimed_dir/$top_level.$mode.txt $untimed_dir/$lane_level.$mode.txt {*}$extra_sdc
+    lappend inputs $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(TOP_SPEF) $::env(LANE_SPEF) {*}$extra_sdc
+    if {!$load_only} {
+      lappend inputs $::env(SCHEDULE) $untimed_dir/$top_level.$mode.txt $untimed_dir/$lane_level.$mode.txt
+    }
   }
   ddc_lane {
     lappend inputs $::env(LANE_NETLIST)
@@ -615,6 +620,10 @@ foreach name [setting IDEAL_CLOCKS] {
 if {[llength $ideal]} {
   unset_propagated_clock [get_clocks $ideal]
   fail "clocks kept ideal for development: $ideal"
+}
+
+if {$load_only} {
+  return
 }
 
 # HEADER

@@ -238,6 +238,7 @@ def milliwatts(group, kind="total"):
 
 
 def main():
+    global RUN_SECONDS
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
@@ -259,8 +260,11 @@ def main():
                         help="slew of the clock network before the tree, where no parasitics are given")
     parser.add_argument("--force", help="pin patterns with a forced idle activity")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--run-seconds", type=int, default=RUN_SECONDS,
+                        help="time-out of each simulation; the top's trace of eight gated lanes took longer than 600 s")
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_ratio.tcl"))
     args = parser.parse_args()
+    RUN_SECONDS = args.run_seconds
     args.sta = shlex.split(args.sta)
     if len(args.spef) % 2:
         error("--spef takes pairs of instance path and file")

@@ -26,6 +26,22 @@ of release 1.0 or earlier for the top, its figure comes from the top's layout
 before release 1.1 and says so. The state of sign-off comes first, because the
 top is not signed off.
 
+Release 1.3 is in preparation at commit a8e65cc and later records; its
+release-bar runs have not been made, so the tables below still give release
+1.2's figures. What changes for the chip team:
+
+- The lane's RTL gates its once-per-input registers (plan, section Power
+  budget). Its function and pins are unchanged, and its full-load power in
+  sign-off's check at TT falls from 21.19 to 14.68 mW (``signoff-lane-9``).
+  Its layout, views and SPEFs are new, so every figure of the lane's views is
+  written again with them.
+- The top's baseband stream control lost two open values of its equivalence
+  reference, with the same behaviour in every state (``equiv-top-1``).
+- The hand-off's SDCs source nothing (``handoff-7`` on the new layouts).
+- The lane's Liberty views are optimistic against flat timing at the pins that
+  the top bounds without clock latency and, by a few ps, at the held clock mux
+  inputs (``view-flat-2``, section Hand-off views below).
+
 .. list-table:: Sign-off state
    :header-rows: 1
    :widths: 18 52 30
@@ -778,10 +794,21 @@ Known limits
   25 C). Both top SDCs derate its own delays by 10% each way, and its power is
   the specification's 5 mW. Its view has no layout, so the top's GDS holds it
   as an empty cell, and the chip's merge must supply it.
-- The constraints source ``/opt/signoff/sdc.tcl``, which comes with the
-  sign-off command, for ``at_mean_arrival``. That procedure counts a budget
-  from the mean clock arrival at the level's own registers, and a timer
-  without it needs the same reference given another way.
+- The project's SDCs under ``constraints/`` source ``/opt/signoff/sdc.tcl``,
+  which comes with the sign-off command, for ``at_mean_arrival``. That
+  procedure counts a budget from the register nearest the mean clock arrival
+  at the level's own registers. The hand-off's SDCs name that register
+  instead and source nothing (Hand-off views), so the chip team needs no
+  helper. The register depends on the layout and the corner, so the SDCs must
+  be written again from each new layout, and each corner has its own.
+- The hand-off's SDCs are written by OpenSTA's ``write_sdc`` and carry no
+  comments. Every exception's reason is in the project's SDCs and in the
+  tables above. Their times are in ps and their loads in fF, the kit's units.
+- The kit's clock gates (ICG) put a condition (ENA or SE) on the falling arc
+  from CLK to GCLK. OpenSTA then passes no edge through a gate whose SE is held
+  at 1, so in shift mode the registers behind every gate go unclocked.
+  Sign-off, flat timing and the hand-off's SDC sessions read the gates without
+  that condition, and a chip timer must do the same to time shift mode.
 - Capture with ``test_mode`` = 1 and ``scan_en`` = 0 has no constraints and
   was never timed. Only func and shift are specified.
 - The router's timer adds a crosstalk delay that OpenSTA does not, and the two
@@ -862,16 +889,43 @@ database of its level, which for the top is the one after its ECO stage.
        from which its views are written; the top's is extracted from its final
        DEF, because the route stage's file misses the ECO's nets.
    * - SDC
-     - one per mode (func, shift). Both source the sign-off command's helper
-       for ``at_mean_arrival`` (see Known limits).
+     - one per mode and corner (``LEVEL_MODE_CORNER.sdc``), written by
+       OpenSTA's ``write_sdc`` after OpenROAD has read the project's SDC on
+       the final netlist and SPEF of that corner, as sign-off reads it. Each
+       port budget that counts from the mean clock arrival names the register
+       that the sign-off command's helper chose at that corner, so the three
+       corners of a mode differ in that pin alone. No file is sourced or named.
 
 ``make handoff`` then reads every view back: OpenSTA links each netlist with
 the kit's, the SRAM's and the lane's Liberty and must find every driver with
 loads annotated at every corner; KLayout must find each GDS's top cell at its
 LEF's size with every LEF pin's shape and label in it; and the two levels' pin
 orders must agree with each other and with the Edge pin orders tables.
-``make handoff-bad`` shows each of these checks rejecting a damaged copy
-(``runs/handoff.rst``).
+OpenSTA also reads each SDC alone, in a session whose environment holds no
+path to the helper. The file may hold SDC commands and object queries only and
+name no file, it must read without a warning, and it must give the timing of
+the project's SDC at every endpoint. ``make handoff-bad`` shows each of these
+checks rejecting a damaged copy, among them an SDC that sources a missing
+file (``runs/handoff.rst``).
+
+In ``handoff-6`` (release 1.2's layouts) all twelve SDCs passed, and they
+equal, line for line and pin for pin, the constraints that sign-off read in
+``release-lane-3`` and ``release-top-2``.
+
+The lane's Liberty views are compared with flat timing by ``make view-vs-flat``, which
+times every lane pin through the view in all eight lanes and flat, in func and shift mode at
+SS, TT and FF. On release 1.2 the comparison fails (run ``view-flat-1``, run record Lane
+views against flat timing). Where the top bounds a path into the lane without clock latency
+(the acknowledge, the resets, the chain entries in func mode and every functional input in
+shift mode), the view credits the latency of the lane's capturing register to the top, and
+its slack is up to 507 ps (func) and 575 ps (shift) above the flat slack at SS. Elsewhere
+the view is a few ps optimistic, because the view leaves out the transition of the lane's
+held clock mux inputs that OpenSTA counts: at SS 5.3 ps in hold at the SerDes inputs, 13.3
+ps at the ring hops between lanes and 3.4 ps at the chain hops in shift mode. Sign-off's
+slack for the top at these pins therefore rests on flat timing, which passes
+(``flat-7``), and the chip team should time them flat, not through the view.
+``make view-vs-flat-bad`` shows the comparison rejecting a view with one setup arc made
+25 ps faster.
 
 Other hand-off items stand in the repository: the skew schedule
 (``flow/clock_schedule.tsv``), the flat additions to the top's func SDC
@@ -886,3 +940,4 @@ pin orders).
     make final-top THREADS=8    # both levels to routed GDS (final-lane: the lane alone)
     make signoff                # whole sign-off of both levels, lane first
     make flat-timing            # both levels timed as one design, SS and FF
+    make view-vs-flat           # the lane's views against flat timing, SS TT FF (view-vs-flat-bad: its bad case)

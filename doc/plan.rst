@@ -908,7 +908,7 @@ padded or left out to reach a size. The sign-off limits give 54,000 and 24,000
 cells as the base of the command's size check, and both levels sat at 0.64 of
 that figure in release 1.2.
 
-The power change of release 1.3 (86eb076) brought the lane to 32,616 cells at
+The power change of release 1.3 (290c849) brought the lane to 32,616 cells at
 TAPS = 12, with the same 9,350 registers: the comb delays lost the inverters
 between their stages, and the load-enable muxes behind the new gates went, while
 the ring's read added its AND-OR. TAPS = 12 stays the nearest to 27,000.

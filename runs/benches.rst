@@ -448,3 +448,23 @@ final netlists of the whole run at 6971eee (``signoff-lane-7``,
 The lane's list alone now misses mutant 8 (caught by ``scan_capture``) and
 control mutant 92; the top's misses 7 and 10, the survivors that no run
 reaches (above).
+
+Release 1.3 candidate
+=====================
+
+The lane's clock gates (290c849) changed the text of the carriers, the CIC, the timing loop
+and the DC loop, so the draw changed there. In the candidate's normal run (signoff-lane-9)
+the lane catches 30 of 30 mutants and 19 of 20 control mutants by its design list alone, and
+the top 28 of 30 and 20 of 20 as before (signoff-top-8). Control mutant 92 of release 1.2,
+the carrier's ``z_valid`` enable of the phase, is no longer drawn in that form.
+
+The lane's one survivor is new::
+
+    survivor 112 (control): rtl/lane/lane_sequencer.v:167: u_frontend.u_sequencer.take
+      inverted in 'idle_mode & take', in the logic of u_frontend.u_sequencer.carrier_enable
+
+In idle mode the mutant counts the carrier drain down on cycles without a strobe instead of
+on strobes of slot 0, so the carrier gates would close within a word of entering idle rather
+than two word periods later. We expect that to cut the MAC of the last word before idle, and
+have not yet found why no run of the bench sees it. The benches are locked for this release,
+so no run was added; the survivor is listed in the README's weaknesses.

@@ -167,7 +167,7 @@ when neither condition is true.
        ``pending_down`` when ``issue`` is set, else ``pending_up``
 
 Both registers load the same values under the same conditions as before in
-every state (fa56b3c). The FIFO's ``fill`` count is written in the same
+every state (9bc140d). The FIFO's ``fill`` count is written in the same
 else-if form, but the reference read it as a two-way select with no default,
 so it was left as it is.
 

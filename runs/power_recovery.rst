@@ -29,7 +29,7 @@ Registers took 11.96 mW of the 21.19 mW, the clock tree 3.89 mW. Three units hel
 Changes
 =======
 
-All of them went into one RTL change (86eb076), measured in one run.
+All of them went into one RTL change (290c849), measured in one run.
 
 - CIC: the comb delays are now one ring of ten entries of 200 bits, each entry behind its own
   ``clock_gate``. A one-hot pointer opens one gate a cycle, and the combs read the entry that
@@ -53,7 +53,7 @@ Result
 ======
 
 Run ``power-lane-1``: sign-off's power check alone (``--only power``) on the routed lane of
-86eb076 (``make final-lane THREADS=8``, the same final DEF as the 8-thread builds after it)::
+290c849 (``make final-lane THREADS=8``, the same final DEF as the 8-thread builds after it)::
 
     PASS  power        5 of 5 items passed, 501 s
     figures: power_mw=14.679

@@ -752,9 +752,260 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - constrained OPEN, 17 of 19 items: the two 'tool:' rows in shift mode with the same messages as signoff-top-7 and release-top-2; 18,444 timed endpoints; 39 minutes
+   * - ``equiv-top-1``
+     - 9bc140d
+     - synthesis and equivalence, top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - equivalent with unknowns free, proof 6 s; the reference lists no open value; 15,356 cells, 13,208.8 um2; release 1.2's synthesized netlist (bd3382b) also equals the changed RTL under free
+   * - ``equiv-top-bad-1``
+     - 9bc140d, one cell of the ring node changed
+     - equivalence, top, bad case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not equivalent, difference at ring_out[0] after 17 s; a credit cell changed instead gave no answer after 8 minutes, which also fails
+   * - ``benches-top-x``
+     - 9bc140d
+     - sign-off --only bench,coverage,mutants (top), and make bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all PASS: top bench 25 of 25, coverage 97.8% and 96.0%, mutants 28 of 30 and 20 of 20; lane bench 17 of 17, mutants 30 of 30 and 19 of 20
+   * - ``handoff-6``, ``handoff-bad-3``
+     - 33eaf93 on a copy of release 1.2's build (layouts of 63130dd, held with -o)
+     - hand-off views, SDCs, read-back, bad cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff PASS in 7 min 15 s at THREADS=4: twelve SDCs that source nothing, each read without the helper and equal to the project's SDC at every endpoint; all seven bad cases rejected, sourced_helper among them
+   * - ``lane-route-5``
+     - 290c849, THREADS=8
+     - routed lane
+     - +18.5 (router)
+     - 0
+     - +9.6 (router)
+     - 0
+     - 0
+     - 32,616 cells synthesized, 9,350 registers; 58.4% of the core; 943 hold buffers at routing (470 before), the worst endpoint a scan input
+   * - ``equiv-lane-2``
+     - 290c849
+     - synthesis and equivalence, lane
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - equivalent with unknowns free (golden_x free); the reference lists no open value
+   * - ``mutants-lane-1``
+     - 290c849
+     - sign-off --only coverage,mutants (lane)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - coverage 100% and 99.8%; mutants 30 of 30 and 19 of 20 by the design list, survivor 112 (control) in the sequencer
+   * - ``power-lane-1``
+     - 290c849, lane-route-5
+     - sign-off --only power (lane)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power_mw=14.679 against 21.189 (release-lane-3); by unit in ``power_recovery.rst``
+   * - ``power-lane-ratio-1``
+     - 290c849, power-lane-1's netlist and SPEF
+     - idle over full load, lane, SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS idle 1.162 mW over full 12.094 mW = 9.6%
+   * - ``layout-checks-11``
+     - 290c849, lane-route-5 with its extraction
+     - own layout checks, lane
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: hold buffers 1.15%, SLVT 5.1%, utilization 58.4% (cells 58.0%); lane_clk mean 557.5 ps, skew 15.8 ps; capture group within 12.1 ps of its schedule
+   * - ``signoff-lane-8``
+     - 290c849, lane-route-5
+     - sign-off, normal
+     - +17.3 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL ddc_lane on record alone (release 1.2's figures): 27 passed; power_mw=14.679
+   * - ``view-flat-dev-1``
+     - ee347ce on release 1.2's layouts and lane views (the 63130dd release build)
+     - lane views against flat timing, func and shift, SS TT FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL; pin slacks read with the reconvergence credit on, which moved a lane pin by up to 83 ps (u_lane1/word_data[102], shift SS); 16 minutes at THREADS=4
+   * - ``view-flat-1``
+     - 157c46f, same inputs
+     - lane views against flat timing, func and shift, SS TT FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL: view optimistic by up to +506.80 ps setup (lane_rst_n, func SS), +574.57 ps (lane_data, shift SS) and +13.26 ps hold (ring hops, func SS); 1,000 to 2,880 optimistic and 16 or 28 missing arcs per case; 17 minutes at THREADS=3, 86 s with the flat sessions kept
+   * - ``view-flat-bad-1``
+     - 157c46f, func SS
+     - bad case of the lane views against flat timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the view with lane_data[0]'s setup 25 ps faster rejected by the verdict, the arc +25.00 ps in 8 of 8 lanes; 51 s
+   * - ``top-route-5``
+     - 9bc140d (top), 290c849 (lane views), THREADS=8
+     - routed top through its ECO
+     - +39.44 (router)
+     - 0
+     - +10.91 (router)
+     - 0
+     - 0
+     - the ECO mended 4 endpoints under the 10 ps hold margin; 5 minutes from synthesis
+   * - ``top-dev-1``
+     - a8e65cc inputs, top-route-5
+     - sign-off --only slack,electrical,clocks (top)
+     - +39.5 (FF)
+     - 0
+     - +13.2 (FF)
+     - n/a
+     - n/a
+     - PASS, 3 of 3 checks; 39 minutes
+   * - ``flat-8``, ``flat-9``
+     - a8e65cc inputs; flat-9 with the checks of f63cbb1
+     - flat timing on signoff-lane-8's and top-dev-1's netlists and SPEFs
+     - +17.35 (func SS)
+     - 0
+     - +9.37 (FF)
+     - n/a
+     - n/a
+     - PASS in both modes at SS and FF, the same table in both runs: func FF setup +39.45, func SS hold +26.08, shift SS hold +23.67; no endpoint untimed
+   * - ``scan-9``
+     - a8e65cc inputs, the same netlists
+     - scan shift
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: lane 9,338 scan flops on 4 chains, whole hierarchy 78,559; every bad case rejected
+   * - ``layout-checks-12``, ``-13``
+     - a8e65cc inputs, final layouts with sign-off's SS SPEFs
+     - own layout checks, lane and top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: hold buffers 1.15% and 1.82%, SLVT 5.1% and 1.7%, utilization 58.4% and 52.2% (channels 11.66 um); lane_clk 557.5 ps, skew 15.8 ps, capture within 12.1 ps; core_clk mean 355.6 ps, 318.7 to 376.7 ps, skew 58.0 ps, SRAM pins within 17.2 ps; lane_clk from the top pin 593.8 to 596.5 ps
+   * - ``handoff-7``
+     - a8e65cc inputs, the same layouts
+     - hand-off views and read-back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff PASS: twelve SDCs that source nothing, 0 rows differ from the project's SDC; 19 minutes at THREADS=4 beside a sign-off run
+   * - ``view-flat-2``
+     - f2c565d on the same layouts and views
+     - lane views against flat timing, func and shift, SS TT FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL as view-flat-1: view optimistic by up to +515.27 ps setup (func SS) and +584.96 ps (shift SS), +13.41 ps hold; 1,095 to 2,900 optimistic and 16 or 28 missing arcs per case; 15 minutes at THREADS=3
+   * - ``signoff-lane-9``
+     - a8e65cc, fresh clone, build/ empty
+     - sign-off, normal, --record
+     - +17.3 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 26 passed, record written; IR 0.33%, power_mw=14.679; final DEF, GDS and sign-off netlist byte for byte lane-route-5's
+   * - ``signoff-top-8``
+     - a8e65cc, fresh clone, build/ empty, after signoff-lane-9
+     - sign-off, normal, --record
+     - +39.5 (FF)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF OPEN fribourg_ddc, 27 passed, constrained open on its two 'tool:' rows alone; IR 0.97%, power_mw=188.92; record written; 1 hour 55 minutes
+   * - ``power-6``
+     - a8e65cc inputs, signoff-lane-8's and top-dev-1's netlists and SPEFs
+     - idle over full load, lane and top, SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: lane 9.6% (as power-lane-ratio-1), top 13.446 mW over 96.620 mW = 13.9%; a first attempt failed on the simulation's 600 s time-out (workload 667 s); 88 minutes
+   * - ``ci-9``
+     - f63cbb1, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 19.7 minutes
+   * - ``pictures-5``
+     - a8e65cc inputs, the final DEFs of signoff-lane-9 and signoff-top-8 (byte for byte the development build's)
+     - pictures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/images/ddc_lane_route.png and fribourg_ddc_route.png drawn again, with their option records
+   * - ``ci-10``
+     - 73d0daa, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 18.2 minutes
+
+Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, f63cbb1 and 73d0daa,
+named in the rows above, belonged to a development history that never landed: the
+machine that held it was replaced before its hand-in. Its content was committed again,
+unchanged: the lane's RTL as 290c849, the top's as 9bc140d, the hand-off SDCs as
+6f71208 and a63b8ce, and the view comparison with the power-ratio setting as acf584f,
+whose tree holds the same layout inputs as a8e65cc. Release 1.3's runs were made again
+on the landed commits (``release_1_3.rst``).
 
 Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``, ``eco.rst``,
-``handoff.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``.
+``handoff.rst``, ``power_recovery.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``view_timing.rst``.

@@ -239,7 +239,8 @@ def swap_pins(options):
 
 def move_load(options):
     """In a DEF, moves the load of the first net that a repair buffer behind a lane's pin drives
-    from one receiver to another: that lane's pin then reaches its receiver no more."""
+    from one receiver to another: that lane's pin then reaches its receiver no more. A layout
+    with no such buffer gets one, on the first net from the lane's pin to the receiver."""
     driver = re.compile(r"\( (\S+) Y \)")
     behind = set()
     with open(options.input) as source:
@@ -261,7 +262,39 @@ def move_load(options):
                     line = line.replace(f"( {options.source}", f"( {options.target}", 1)
                     moved = True
             sink.write(line)
-    return moved
+    return moved or insert_buffer(options)
+
+
+def insert_buffer(options):
+    """Puts a buffer on the first net that joins the lane's pin and the receiver: the net keeps
+    its wiring to the pin and now ends at the buffer, whose output drives the other receiver."""
+    buffer = "damage_buffer"
+    with open(options.input) as source:
+        text = source.read()
+    pattern = re.compile(rf"^(    - (\S+) [^\n]*\( {re.escape(options.lane)} [^\n]*)"
+                         rf"\( {re.escape(options.source)}(\S+) (\S+) \)", re.M)
+    found = pattern.search(text)
+    if not found:
+        pattern = re.compile(rf"^(    - (\S+) [^\n]*)\( {re.escape(options.source)}(\S+) (\S+) \)"
+                             rf"(?=[^\n]*\( {re.escape(options.lane)} )", re.M)
+        found = pattern.search(text)
+    if not found:
+        return False
+    head, net, load, pin = found.groups()
+    place = re.search(rf"^    - {re.escape(options.lane)} \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M)
+    text = text[:found.start()] + f"{head}( {buffer} A )" + text[found.end():]
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) + 1} ;", text, count=1, flags=re.M)
+    text = text.replace("END COMPONENTS",
+                        f"    - {buffer} BUFx2_ASAP7_75t_R + PLACED ( {place.group(1)} {place.group(2)} ) N ;\n"
+                        "END COMPONENTS", 1)
+    text = re.sub(r"^NETS (\d+) ;", lambda m: f"NETS {int(m.group(1)) + 1} ;", text, count=1, flags=re.M)
+    text = text.replace("END NETS",
+                        f"    - {buffer}_out ( {buffer} Y ) ( {options.target}{load} {pin} ) + USE SIGNAL ;\n"
+                        "END NETS", 1)
+    with open(options.output, "w") as sink:
+        sink.write(text)
+    print(f"handoff_readback: no buffer behind {options.lane}; {buffer} put on net {net}")
+    return True
 
 
 def add_source(options):

@@ -315,6 +315,42 @@ In development the check also rejected the top's own ``constraints/fribourg_ddc.
 where the helper is installed: its Tcl variables, the helper's procedures and namespace, and the
 72 rows of the plain OpenSTA reading above were each a failure.
 
+Release 1.3 (handoff-8, handoff-bad-4)
+======================================
+
+``handoff-8`` is ``make handoff THREADS=8`` on the clean build of release 1.3 (df43b52), in
+172 s. Every check passed: 37,217 of the lane's and 23,511 of the top's drivers with loads
+annotated at each corner, none unannotated; both GDS at their LEF's size with every pin
+and label; 1040 of 1040 north pins reached by their receiver's wire. No pin reaches its
+receiver through a buffer in this layout. The twelve SDCs read alone with 0 rows differing
+from the project's SDC, and their worst slacks are sign-off's::
+
+    handoff_readback: ddc_lane func SS timing: setup 18996 endpoints, worst 17.3476 ps, hold 18840 endpoints, worst 26.0773 ps, 38775 rows, 0 differ from the project's SDC
+    handoff_readback: fribourg_ddc func FF timing: setup 9281 endpoints, worst 39.4729 ps, hold 9168 endpoints, worst 13.2468 ps, 19584 rows, 0 differ from the project's SDC
+    handoff: PASS
+
+A first ``make handoff`` on an earlier clone of the same commit ran at ``THREADS=4`` and
+rebuilt both layouts, whose stamps recorded eight threads; that clone was abandoned with
+its runs.
+
+``make handoff-bad`` at df43b52 then stopped at its damage step::
+
+    handoff_readback: move-load found nothing to change in build/fribourg_ddc/final/final.def
+
+The case ``moved_buffer_load`` moved the load of a repair buffer behind lane 0, and the new
+top has none on lane 0's word nets (repair buffers stand on lane 7's ring_out and the
+lanes' resets, which the pin-order check does not follow). From 9dcccca the damage step
+puts a ``BUFx2_ASAP7_75t_R`` on the first net from lane 0's pin to ``u_receiver0`` where
+the layout has none: the net keeps its wiring to the pin and ends at the buffer, and the
+buffer drives the same pin of ``u_receiver1``. The pin-order check rejects that copy, and
+the same copy with the buffer driving ``u_receiver0`` passed, with
+``u_lane0/word_data[1] through damage_buffer``. ``handoff-bad-4`` ran the seven cases on the
+same build with 9dcccca's damage script (117 s), and each was rejected by its verdict::
+
+    handoff_readback: no buffer behind u_lane0; damage_buffer put on net _1005_
+    hand-off read-back rejects moved_buffer_load:
+      pin_order: fribourg_ddc and ddc_lane FAIL (1 failures)
+
 Not checked
 ===========
 

@@ -135,7 +135,8 @@ The whole top
 =============
 
 The candidate's normal run of the top (``signoff-top-8``, a8e65cc) gave power_mw=188.92
-against 241.05 in release 1.2 (release-top-2): the eight lanes' 6.5 mW each and little else,
+against 241.05 in release 1.2 (release-top-2), and release 1.3's runs of the same inputs gave
+it again (``signoff-top-9``, ``release-top-3``): the eight lanes' 6.5 mW each and little else,
 since the top's own logic did not change.
 
 Idle over full load of the top with sign-off's netlist of the lane in all eight lanes, as in
@@ -152,7 +153,7 @@ Against ``power-5`` (14.163 mW over 138.069 mW, 10.3%) the full load fell by 41.
 idle power by 0.7 mW, so the ratio rose to 13.9%, within 1.1 points of the 15% limit. Each lane
 idles at about 1.17 mW. The first attempt of this run failed: the simulation of the workload
 took 667 s beside a sign-off run and passed the check's 600 s time-out, which make now sets at
-1800 s (1e99307).
+1800 s (1e99307, landed as acf584f).
 
 Attempts that did not pay
 =========================

@@ -331,6 +331,27 @@ this pass: doing so moves the top's layout inputs, and the fix (views that hold 
 that the top's latency-free bounds leave out, and the clock muxes' held inputs) is left for
 the next pass.
 
+Run view-flat-3, release 1.3
+============================
+
+``make view-vs-flat THREADS=4`` on the clean build of release 1.3 (df43b52), with sign-off's
+netlists and SPEFs of ``signoff-lane-10`` and ``signoff-top-9``, in 1,092 s beside the
+release run of the top. Its table is view-flat-2's to the hundredth of a ps, since the
+layouts, views, netlists and SPEFs are those of the same inputs::
+
+    mode   corner   arcs  setup max  setup min   hold max   hold min optim. missing  verdict
+    func   SS       3312    +515.27    -587.47     +13.41      -0.22   1127      16  FAIL
+    func   TT       3312    +374.80    -430.94      +7.11      -0.45   1103      16  FAIL
+    func   FF       3312    +295.49    -339.81      +5.10      -0.43   1095      16  FAIL
+    shift  SS       2912    +584.96      -0.89      +2.94      +0.78   2900      28  FAIL
+    shift  TT       2912    +426.91      -0.76      +1.96      -0.47   2898      28  FAIL
+    shift  FF       2912    +333.12      -0.40      +0.82      -1.04   2894      28  FAIL
+    view_timing: FAIL
+
+``make view-vs-flat-bad THREADS=4`` right after it rejected the edited view by its verdict,
+with lane_data[0]'s setup rise +0.09 to +0.11 ps optimistic as written and +25.09 to
++25.11 ps edited, in 8 of 8 lanes.
+
 Development pass (view-flat-dev-1)
 ==================================
 

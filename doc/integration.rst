@@ -11,36 +11,28 @@ and for tools that read the top's lanes as blocks. The ports and their
 behaviour are specified in Interface, and the floorplan and clocking in Plan,
 sections Floorplan and Clocks.
 
-The figures below come from the layouts named in the tables. Release 1.2
-(commit 63130dd, ``runs/release_1_2.rst``) has the layouts of release 1.1
-(commit 8304681, ``release-lane-2`` and ``release-top-1``,
-``runs/release_1_1.rst``) byte for byte: it changes the benches' design lists
-and records only. Its whole runs (``release-lane-3``, ``release-top-2``, and
-the normal runs ``signoff-lane-7`` and ``signoff-top-7`` on the same layouts)
-and the checks of the project's own on them (``flat-7``, ``scan-8``,
-``power-5``, ``layout-checks-9`` and ``-10``, ``handoff-5``) gave release
-1.1's figures again, so the tables keep naming release 1.1's runs where they
-did. The lane's layout is byte for byte release 1.0's,
-so its figures from release 1.0's runs still hold; where a table names a run
-of release 1.0 or earlier for the top, its figure comes from the top's layout
-before release 1.1 and says so. The state of sign-off comes first, because the
-top is not signed off.
+The figures below come from the layouts named in the tables. Release 1.3
+(commit df43b52, ``runs/release_1_3.rst``) has new layouts of both levels:
+its runs are ``release-lane-4`` and ``release-top-3`` under the release bars,
+the normal runs ``signoff-lane-10`` and ``signoff-top-9`` on the same build,
+and the checks of the project's own on that build (``flat-10``, ``scan-10``,
+``power-7``, ``layout-checks-14`` and ``-15``, ``handoff-8``,
+``view-flat-3``). A row that names an older run gives a figure that release
+1.3 did not measure again, and says from which release it comes. The state of
+sign-off comes first, because the top is not signed off.
 
-Release 1.3 is in preparation at commit a8e65cc and later records; its
-release-bar runs have not been made, so the tables below still give release
-1.2's figures. What changes for the chip team:
+What changed for the chip team in release 1.3:
 
 - The lane's RTL gates its once-per-input registers (plan, section Power
   budget). Its function and pins are unchanged, and its full-load power in
-  sign-off's check at TT falls from 21.19 to 14.68 mW (``signoff-lane-9``).
-  Its layout, views and SPEFs are new, so every figure of the lane's views is
-  written again with them.
+  sign-off's check at TT falls from 21.19 to 14.68 mW. Its layout, views and
+  SPEFs are new.
 - The top's baseband stream control lost two open values of its equivalence
   reference, with the same behaviour in every state (``equiv-top-1``).
-- The hand-off's SDCs source nothing (``handoff-7`` on the new layouts).
+- The hand-off's SDCs source nothing (Hand-off views).
 - The lane's Liberty views are optimistic against flat timing at the pins that
   the top bounds without clock latency and, by a few ps, at the held clock mux
-  inputs (``view-flat-2``, section Hand-off views below).
+  inputs (``view-flat-3``, section Hand-off views below).
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -51,19 +43,18 @@ release-bar runs have not been made, so the tables below still give release
      - Run
    * - ``ddc_lane``
      - SIGNOFF PASS under the release bars and in the normal run, 27 checks
-     - ``release-lane-3`` (release 1.2), ``signoff-lane-7`` (normal run,
-       same layout); ``release-lane-2`` (release 1.1)
+     - ``release-lane-4``, ``signoff-lane-10`` (normal run, same layout)
    * - ``fribourg_ddc``
      - SIGNOFF FAIL under the release bars: 28 checks pass, constrained fails
        on exactly its two 'tool:' rows (a fault of the command in the top's
        shift mode), which the release bars do not allow; the normal run gives
        SIGNOFF OPEN on the same rows
-     - ``release-top-2`` (release 1.2), ``signoff-top-7`` (normal run, same
-       layout); ``release-top-1`` (release 1.1)
+     - ``release-top-3``, ``signoff-top-9`` (normal run, same layout)
    * - Both levels timed as one design
-     - flat timing PASS in func and shift mode at SS and FF (shift hold
-       +13.99 ps at SS, +9.12 ps at FF)
-     - ``flat-7`` (release 1.2's layouts), ``flat-6`` (release 1.1)
+     - flat timing PASS in func and shift mode at SS and FF (func setup
+       +17.35 ps at SS, hold +9.37 ps at FF; shift hold +23.67 ps at SS,
+       +9.37 ps at FF)
+     - ``flat-10``
 
 Outlines
 ========
@@ -106,17 +97,17 @@ cells.
      - ``fribourg_ddc``
      - Run
    * - Utilization (specification 58% and 52%)
-     - 58.0%
+     - 58.4%
      - 52.2%
-     - ``layout-checks-7``, ``layout-checks-8``
+     - ``layout-checks-14``, ``layout-checks-15``
    * - Channels between lanes (at most 12 um)
      - none
      - 11.66 um
-     - ``layout-checks-8``
+     - ``layout-checks-15``
    * - Cells placed
-     - 36,530
-     - 21,164 of the top's own
-     - ``release-lane-2``, ``release-top-1``
+     - 35,187
+     - 21,024 of the top's own
+     - ``layout-checks-14``, ``layout-checks-15``
 
 Every macro in the top, lanes and SRAMs alike, stands in orientation R0 and is
 fixed. Lane L and its
@@ -304,13 +295,13 @@ includes the SRAMs is an estimate.
    * - ``ddc_lane``
      - 0.75%
      - the lane's M6 pins
-     - 0.40% (2.80 mV)
-     - ``release-lane-2``
+     - 0.33% (2.33 mV)
+     - ``release-lane-4``
    * - ``fribourg_ddc``
      - 2.25%
      - each bump over a 16 um pad on its pair of M9 straps
-     - 1.16% (8.12 mV)
-     - ``release-top-1``
+     - 0.97% (6.82 mV)
+     - ``release-top-3``
 
 The top's analysis stops at the lanes' pins: each lane enters it as one load
 with its sign-off power, fed through its M6 pin shapes from the top's M7. The
@@ -364,41 +355,41 @@ width Y centred on X, measured from the top's pin.
      - Arrival and skew
      - Run
    * - ``lane_clk_L``
-     - 8,335 per lane, from the top pin
-     - means 579.7 to 582.0, skew 14.7
-     - ``layout-checks-8``
+     - 8,345 per lane, from the top pin
+     - means 593.8 to 596.5, skew 15.8
+     - ``layout-checks-15``
    * - ``lane_clk_L``
      - the top's wire from its pin to the lane pin
-     - 36.1 to 38.4
-     - ``layout-checks-8``
+     - 36.3 to 38.9
+     - ``layout-checks-15``
    * - ``lane_clk``
-     - 8,335, from the lane pin (lane alone)
-     - mean 543.5, skew 14.7
-     - ``layout-checks-7``
+     - 8,345, from the lane pin (lane alone)
+     - mean 557.5, skew 15.8
+     - ``layout-checks-14``
    * - ``core_clk``
      - 3,736 off the schedule, through the drawn trunk
-     - mean 353.4 (317.2 to 382.9), skew 65.7
-     - ``layout-checks-8``
+     - mean 355.6 (318.7 to 376.7), skew 58.0
+     - ``layout-checks-15``
    * - ``u_jitter_buffer/u_sram*`` clock pins
      - 8, scheduled at the core_clk mean -80
-     - 262.8 to 281.8, worst 10.7 off the schedule
-     - ``layout-checks-8``
+     - 258.4 to 282.7, worst 17.2 off the schedule
+     - ``layout-checks-15``
    * - ``ring_clk``
      - 8,109, lanes included
-     - mean 599.1 (542.0 to 715.1), skew 173.0
-     - ``layout-checks-8``
+     - mean 726.1 (680.7 to 857.8), skew 177.1
+     - ``layout-checks-15``
    * - ``ring_clk``
      - the eight lane pins
-     - 389.1 to 446.8
-     - ``layout-checks-8``
+     - 525.1 to 575.3
+     - ``layout-checks-15``
    * - ``scan_clk``
-     - 78,661, lanes included
-     - mean 730.8 (582.7 to 1,078.0)
-     - ``layout-checks-8``
+     - 78,741, lanes included
+     - mean 756.9 (572.8 to 1,077.7)
+     - ``layout-checks-15``
    * - ``scan_clk``
      - the eight lane pins
-     - 443.9 to 467.6
-     - ``layout-checks-8``
+     - 438.0 to 457.8
+     - ``layout-checks-15``
 
 From release 1.1 the ``layout-checks`` runs read sign-off's SS SPEF of each
 level, as the ``flat`` and ``signoff`` runs do; release 1.0's read the
@@ -422,18 +413,13 @@ it. At SS every scheduled arrival must land within 20 ps of its schedule.
    * - ``ddc_lane``
      - ``u_frontend/u_capture/capture_word*/CLK`` (16)
      - +305 ps
-     - 849.8 to 854.5 from the lane pin against 863.7, 13.9 off at worst
-     - ``layout-checks-2``
-   * - ``ddc_lane``
-     - the same, from the top pin, timed flat
-     - +305 ps
-     - 876.0 to 883.5 against 890.9 to 893.3
-     - ``flat-2`` (``flat-3`` reads the same)
+     - 850.4 to 854.3 from the lane pin against 862.5, 12.1 off at worst
+     - ``layout-checks-14``
    * - ``fribourg_ddc``
      - ``u_jitter_buffer/u_sram*/u_macro/clk`` (8)
      - -80 ps
-     - 313.4 to 339.6 against 331.4, 18.0 off at worst
-     - ``layout-checks-3``
+     - 258.4 to 282.7 against 275.6, 17.2 off at worst
+     - ``layout-checks-15``
 
 The late capture keeps the SerDes window at the lane's registers with positive
 setup at FF and hold at SS, while the clock path shrinks at FF. The early SRAM
@@ -644,29 +630,29 @@ number of flops inverts.
      - Whole hierarchy
      - Inverts
    * - 0
-     - 2,331
+     - 2,333
      - 963
-     - 19,611
+     - 19,627
      - yes, in the lane and the hierarchy
    * - 1
-     - 2,332
+     - 2,335
      - 964
-     - 19,620
-     - no
+     - 19,644
+     - in the lane only
    * - 2
-     - 2,332
+     - 2,335
      - 964
-     - 19,620
-     - no
+     - 19,644
+     - in the lane only
    * - 3
-     - 2,333
+     - 2,335
      - 964
-     - 19,628
+     - 19,644
      - in the lane only
    * - All
-     - 9,328
+     - 9,338
      - 3,855
-     - 78,479
+     - 78,559
      -
 
 .. list-table:: Scan results
@@ -675,22 +661,21 @@ number of flops inverts.
 
    * - Figure
      - Run
-   * - Chain lengths above
-     - ``scan-1``, unchanged in ``lane-route-4`` and ``top-route-4``
-   * - Lane chains 0 and 3 invert, 1 and 2 do not
-     - ``checks-1``
+   * - Chain lengths and polarities above, on sign-off's final netlists
+     - ``scan-10``
    * - Lockup latches, one per chain in each lane and one in the top's
        segment, 9 per chain and 36 in all
-     - ``scan-1``
+     - ``scan-10``
    * - Shift of the routed lane, the routed top and the whole routed
-       hierarchy passes, 78,479 scan flops on 4 chains, 19,884 shift cycles
-     - ``scan-4``
-   * - Shift hold flat at SS and FF, chains' entry into lane 0 +14.05 ps at
-       SS, hops between lanes +71.57 ps at FF
-     - ``flat-3``
+       hierarchy passes, 78,559 scan flops on 4 chains, 19,900 shift cycles
+     - ``scan-10``
+   * - Shift hold flat at SS and FF: +23.67 ps at SS, +9.37 ps at FF
+     - ``flat-10``
 
-The hierarchy's polarity follows from the lengths. The shift simulation has no
-delays, so shift timing rests on sign-off and flat timing.
+A chain inverts when it passes an odd number of inverting cells, the scan
+flops (which pass the chain on from QN) and the inverters between them alike.
+The shift simulation has no delays, so shift timing rests on sign-off and
+flat timing.
 
 Idle
 ====
@@ -746,46 +731,37 @@ power with that activity. The SRAMs stay out of the ratio.
      - Run
    * - Top with eight lanes, routed, standard cells
      - SS
-     - 138.069
-     - 14.163
-     - 10.3%
-     - ``power-4`` (release 1.1)
+     - 96.620
+     - 13.446
+     - 13.9%
+     - ``power-7``
    * - Lane, routed, standard cells
      - SS
-     - 17.198
-     - 1.246
-     - 7.2%
-     - ``power-4`` (release 1.1)
-   * - Lane, routed, standard cells
-     - SS
-     - 17.270
-     - 1.050
-     - 6.1%
-     - ``power-1`` (layout of ``signoff-lane-2``)
-   * - Lane, routed, standard cells
-     - TT
-     - 21.382
-     - 0.944
-     - 4.4%
-     - ``power-1``
+     - 12.094
+     - 1.162
+     - 9.6%
+     - ``power-7``
    * - Eight SRAMs, **estimate** at 5 mW each, scaled by their clock
      -
      - 40.00
      - 0.00
      - not counted
-     - ``power-2``
+     - ``power-7``
    * - Lane, sign-off's workload
      - TT
-     - 21.19
+     - 14.68 (21.19 in release 1.2)
      -
      -
-     - ``release-lane-2``
+     - ``release-lane-4``
    * - Top with lanes and SRAMs, sign-off's workload, **estimate**
      - TT
-     - 241.05 (231.83 in lanes and SRAMs)
+     - 188.92 (157.43 in lanes and SRAMs; 241.05 in release 1.2)
      -
      -
-     - ``release-top-1``
+     - ``release-top-3``
+
+The idle ratio rose from release 1.2's 7.2% (lane) and 10.3% (top) because the
+lane's full load fell, while idle kept its clock trunks and synchronizers.
 
 Known limits
 ============
@@ -839,22 +815,28 @@ holds them at +13.62 ps at FF (``flat-6``).
      - Sign-off takes one Liberty view per corner for a macro in every mode,
        and the lane's is its func view, so the top's shift mode sees the
        lanes' 16 lane_clk and ring_clk pins without a clock. Flat shift-mode
-       timing stands in and passes (``flat-7``).
+       timing stands in and passes (``flat-10``).
    * - ``early/fribourg_ddc:constrained:input_delay/shift``
      - tool
      - Same cause, ``lane_clk_0`` to ``lane_clk_7`` and ``ring_clk`` count as
        data inputs of the lanes (9 inputs). Flat shift-mode timing stands in.
    * - ``fribourg_ddc:constrained:clock/shift``
      - tool
-     - The same fault in the whole runs (``signoff-top-7``, ``release-top-1``
-       and ``release-top-2``, sign-off 1.6d) and in ``tool-retry-1``, the
-       check run alone on release 1.2's layouts. Naming the lane's shift views
-       through the shift mode's variables does not reach the command's macro
-       views (``probe-tool-1``). Flat shift-mode timing stands in and passes
-       (``flat-7``).
+     - The same fault in the whole runs (``signoff-top-7`` to ``-9``,
+       ``release-top-1`` to ``-3``, sign-off 1.6d) and in ``tool-retry-1``,
+       the check run alone on release 1.2's layouts. Naming the lane's shift
+       views through the shift mode's variables does not reach the command's
+       macro views (``probe-tool-1``). Flat shift-mode timing stands in and
+       passes (``flat-10``).
    * - ``fribourg_ddc:constrained:input_delay/shift``
      - tool
      - The same fault in the whole runs. Flat shift-mode timing stands in.
+   * - ``view_timing``
+     - miss
+     - The lane's Liberty views are optimistic against flat timing at lane
+       pins, by up to +515.27 ps in setup and +13.41 ps in hold at SS
+       (``view-flat-3``, Hand-off views below). Flat timing of those pins
+       passes (``flat-10``).
 
 Hand-off views
 ==============
@@ -908,22 +890,23 @@ the project's SDC at every endpoint. ``make handoff-bad`` shows each of these
 checks rejecting a damaged copy, among them an SDC that sources a missing
 file (``runs/handoff.rst``).
 
-In ``handoff-6`` (release 1.2's layouts) all twelve SDCs passed, and they
-equal, line for line and pin for pin, the constraints that sign-off read in
-``release-lane-3`` and ``release-top-2``.
+In ``handoff-8`` (release 1.3) all twelve SDCs passed, with sign-off's worst
+slacks at every corner. On release 1.2's layouts (``handoff-6``) they were also
+compared once with the constraints that sign-off read in ``release-lane-3``
+and ``release-top-2``, and were equal line for line and pin for pin.
 
 The lane's Liberty views are compared with flat timing by ``make view-vs-flat``, which
 times every lane pin through the view in all eight lanes and flat, in func and shift mode at
-SS, TT and FF. On release 1.2 the comparison fails (run ``view-flat-1``, run record Lane
-views against flat timing). Where the top bounds a path into the lane without clock latency
-(the acknowledge, the resets, the chain entries in func mode and every functional input in
-shift mode), the view credits the latency of the lane's capturing register to the top, and
-its slack is up to 507 ps (func) and 575 ps (shift) above the flat slack at SS. Elsewhere
-the view is a few ps optimistic, because the view leaves out the transition of the lane's
-held clock mux inputs that OpenSTA counts: at SS 5.3 ps in hold at the SerDes inputs, 13.3
-ps at the ring hops between lanes and 3.4 ps at the chain hops in shift mode. Sign-off's
+SS, TT and FF. On release 1.3 the comparison fails (run ``view-flat-3``, run record Lane
+views against flat timing), as it did on release 1.2. Where the top bounds a path into the
+lane without clock latency (the acknowledge, the resets, the chain entries in func mode and
+every functional input in shift mode), the view credits the latency of the lane's capturing
+register to the top, and its slack is up to 515 ps (func) and 585 ps (shift) above the flat
+slack at SS. Elsewhere the view is a few ps optimistic, because the view leaves out the
+transition of the lane's held clock mux inputs that OpenSTA counts: at SS up to 13.4 ps in
+hold in func mode, at the ring hops between lanes, and 2.9 ps in shift mode. Sign-off's
 slack for the top at these pins therefore rests on flat timing, which passes
-(``flat-7``), and the chip team should time them flat, not through the view.
+(``flat-10``), and the chip team should time them flat, not through the view.
 ``make view-vs-flat-bad`` shows the comparison rejecting a view with one setup arc made
 25 ps faster.
 

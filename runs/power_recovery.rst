@@ -150,7 +150,8 @@ equal the candidate's)::
     power_ratio: fribourg_ddc PASS idle 13.446 mW / full 96.620 mW = 13.9%
 
 Against ``power-5`` (14.163 mW over 138.069 mW, 10.3%) the full load fell by 41.4 mW and the
-idle power by 0.7 mW, so the ratio rose to 13.9%, within 1.1 points of the 15% limit. Each lane
+idle power by 0.7 mW, so the ratio rose to 13.9%, within 1.1 points of the 15% limit.
+Release 1.3's clean build gave both ratios again to the last digit (``power-7``). Each lane
 idles at about 1.17 mW. The first attempt of this run failed: the simulation of the workload
 took 667 s beside a sign-off run and passed the check's 600 s time-out, which make now sets at
 1800 s (1e99307, landed as acf584f).

@@ -995,10 +995,127 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - 5 passed, 0 failed in 18.2 minutes
+   * - ``ci-11``
+     - df43b52, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 15.7 minutes
+   * - ``signoff-lane-10``
+     - df43b52, fresh clone (rel7), build/ empty
+     - sign-off, normal
+     - +17.3 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 27 passed, record 21 of 21; IR 0.33%, power_mw=14.679; 11.5 minutes after the build of both levels
+   * - ``signoff-top-9``
+     - df43b52, the same build
+     - sign-off, normal
+     - +39.5 (FF)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF OPEN fribourg_ddc, 28 passed, constrained open on its two 'tool:' rows alone; IR 0.97%, power_mw=188.92; about 58 minutes
+   * - ``layout-checks-14``, ``-15``
+     - df43b52, the same build, sign-off's SS SPEFs
+     - own layout checks, lane and top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, every figure of layout-checks-12 and -13; check-layout-bad rejects its five cases
+   * - ``scan-10``
+     - df43b52, signoff-lane-10's and signoff-top-9's netlists
+     - scan shift
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: lane 9,338 scan flops on 4 chains, whole hierarchy 78,559, 19,900 shift cycles; every bad case rejected
+   * - ``handoff-8``
+     - df43b52, the same build
+     - hand-off views and read-back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff PASS in 172 s at THREADS=8; twelve SDCs that source nothing, 0 rows differ
+   * - ``handoff-bad-4``
+     - df43b52 build, damage script of 9dcccca
+     - hand-off bad cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all seven cases rejected; at df43b52 itself the moved_buffer_load step found no buffer behind lane 0 and make handoff-bad stopped
+   * - ``flat-10``
+     - df43b52, sign-off's netlists and SPEFs
+     - flat timing
+     - +17.35 (func SS)
+     - 0
+     - +9.37 (FF)
+     - n/a
+     - n/a
+     - PASS, the table of flat-9: func FF setup +39.45, func SS hold +26.08, shift SS hold +23.67; no endpoint untimed
+   * - ``view-flat-3``
+     - df43b52, the same inputs
+     - lane views against flat timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL, view-flat-2's table: +515.27 ps setup (func SS), +584.96 ps (shift SS), +13.41 ps hold; view-vs-flat-bad rejects its edited view
+   * - ``pictures-6``
+     - df43b52, the same build
+     - pictures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both pictures and option records drawn again, byte for byte the committed ones
+   * - ``release-lane-4``
+     - df43b52, the same build
+     - sign-off under the release bars
+     - +17.3 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 27 passed; 9.5 minutes
+   * - ``release-top-3``
+     - df43b52, the same build
+     - sign-off under the release bars
+     - +39.5 (FF)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL fribourg_ddc, 28 passed, constrained failed on its two 'tool:' rows alone, which the release bars do not allow; record 21 of 21; 64 minutes
+   * - ``power-7``
+     - df43b52, sign-off's netlists and SPEFs
+     - idle over full load, lane and top, SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: lane 1.162 mW over 12.094 mW = 9.6%, top 13.446 mW over 96.620 mW = 13.9%, the figures of power-lane-ratio-1 and power-6; 51 minutes for the top
 
-Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, f63cbb1 and 73d0daa,
-named in the rows above, belonged to a development history that never landed: the
-machine that held it was replaced before its hand-in. Its content was committed again,
+Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, 1e99307, f63cbb1 and
+73d0daa, named in the rows above and in the run records, belonged to a development history
+that never landed: the machine that held it was replaced before its hand-in. Its content was committed again,
 unchanged: the lane's RTL as 290c849, the top's as 9bc140d, the hand-off SDCs as
 6f71208 and a63b8ce, and the view comparison with the power-ratio setting as acf584f,
 whose tree holds the same layout inputs as a8e65cc. Release 1.3's runs were made again

@@ -190,4 +190,5 @@ CI
 ==
 
 A rehearsal of ``.ci/run`` on a fresh clone of df43b52, with an empty HOME and only PATH set,
-printed "5 passed, 0 failed" in 15.7 minutes (``ci-11``), beside the first build.
+printed "5 passed, 0 failed" in 15.7 minutes (``ci-11``), beside the first build, and in
+12.3 minutes at a81be95, which holds these records (``ci-12``).

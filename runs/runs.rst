@@ -1112,6 +1112,15 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - PASS: lane 1.162 mW over 12.094 mW = 9.6%, top 13.446 mW over 96.620 mW = 13.9%, the figures of power-lane-ratio-1 and power-6; 51 minutes for the top
+   * - ``ci-12``
+     - a81be95, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 12.3 minutes
 
 Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, 1e99307, f63cbb1 and
 73d0daa, named in the rows above and in the run records, belonged to a development history

@@ -47,11 +47,13 @@ set_input_delay -clock lane_clk -min $serdes_min [get_ports lane_data*]
 
 # lane_data is captured on the edge that launched it, by registers clocked late on purpose,
 # so setup is checked on the same edge and hold on the one before. With L the capture arrival
-# from the top pin, d the pin-to-D delay and 5% derate on the whole clock path, the window is
-#   FF setup  0.95 L_FF >= 325 + 24.5 + t_setup + 1.05 d_FF
-#   SS hold   1.05 L_SS + t_hold + 8 <= 963.8 + 0.95 d_SS
-# which gives L_FF >= 422 ps and L_SS <= 960 ps. A capture arrival near 900 ps at SS with LVT
-# clock buffers (FF to SS delay ratio 0.54 to 0.64) meets both.
+# from the lane pin, d the pin-to-D delay and 5% derate on the whole clock path, the lane's
+# window (valid 340 ps after the edge, held until 813.8 + 135 = 948.8 ps) gives
+#   FF setup  0.95 L_FF >= 340 + 24.5 + t_setup + 1.05 d_FF
+#   SS hold   1.05 L_SS + t_hold + 8 <= 948.8 + 0.95 d_SS
+# With the plan's first figures (t_setup 20 ps and d_FF 30 ps, t_hold 5 ps and d_SS 60 ps)
+# that is L_FF >= 438 ps and L_SS <= 946 ps. The designed arrival of 570 + 305 = 875 ps at SS,
+# with LVT clock buffers (FF to SS delay ratio 0.54 to 0.64), meets both.
 set_multicycle_path 0 -setup -from [get_ports lane_data*]
 
 # LANE_CLK TO CORE_CLK: WORD PORT

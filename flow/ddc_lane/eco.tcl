@@ -1,6 +1,6 @@
 # CORNERS
-# Setup is repaired at the slow corner and hold at the fast one, each on the router's own
-# extraction of that corner.
+# Setup is repaired at the slow corner and hold at the fast one, each on sign-off's extraction
+# of the routed layout, read at that corner.
 set eco_corners {SS FF}
 
 # REACH

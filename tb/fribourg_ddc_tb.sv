@@ -165,6 +165,7 @@ module fribourg_ddc_tb;
   bit      two_phases = 1'b0;
   int      lane_skip [LANES];     // rising edges still to leave out
   longint  lane_edges [LANES];
+  real     lane_rise_ps [LANES];  // time of the last rising edge counted
   longint  core_edges = 0;
   longint  ring_cycle = 0;
 
@@ -188,6 +189,7 @@ module fribourg_ddc_tb;
             lane_skip[lane]--;
           end else begin
             lane_edges[lane]++;
+            lane_rise_ps[lane] = now_ps();
             lane_clk[lane] = 1'b1;
           end
         end else begin
@@ -1289,23 +1291,73 @@ module fribourg_ddc_tb;
       longint start;
       longint tick;
       int words;
-      int old_c;
       start = (lane_edge(lane) / WORD_EDGES + 2) * WORD_EDGES + phase;
       words = int'((start + hold_edges + 6) / WORD_EDGES) + 1;
-      old_c = lane_c[lane];
       reset_at_edge[lane] = edge0[lane] + start;
       release_at_edge[lane] = edge0[lane] + words * WORD_EDGES - 2;
       while (lane_rst_n[lane] !== 1'b0)
         @(posedge core_clk);
       tick = tick_now();
-      steps::add_region(lane, -1000, tick + delay[lane] - 2, KIND_OLD, old_c);
-      steps::add_region(lane, tick + delay[lane] - 1, tick + delay[lane] + 1, KIND_BOTH, old_c);
-      lane_c[lane] = old_c - words;
-      c_adjust[lane] -= words;
+      steps::move_lane(lane, tick, words);
       note($sformatf("lane %0d reset at its edge %0d, tick %0d, to start again %0d words on", lane, start, tick,
                      words));
       while (lane_rst_n[lane] !== 1'b1)
         @(posedge core_clk);
+    endtask
+
+    // Expected reads of a lane reset at a tick whose edge 0 moves on by whole words: the old words, then for
+    // three ticks the old word, zero or the new one, then the new timeline.
+    static function automatic void move_lane(input int lane, input longint tick, input int words);
+      steps::add_region(lane, -1000, tick + delay[lane] - 2, KIND_OLD, lane_c[lane]);
+      steps::add_region(lane, tick + delay[lane] - 1, tick + delay[lane] + 1, KIND_BOTH, lane_c[lane]);
+      lane_c[lane] -= words;
+      c_adjust[lane] -= words;
+    endfunction
+
+    // A reset pulse that falls after_ps after a rising core_clk edge and rises before the next one, so that no
+    // core_clk edge samples it low. The core_clk edge is the one that makes the pulse end between the lane's
+    // edges 40w - 3 and 40w - 2, counted from the old edge 0, of a later word w. The new edge 0 is then exactly
+    // w words on, as in restart_lane.
+    static task automatic pulse_lane(input int lane, input real after_ps, input real width_ps);
+      longint last;       // edge 40w - 3, the last one before the release
+      real    last_ps;
+      real    rise_ps;
+      int     words;
+      int     edges;
+      longint tick;
+
+      // the core_clk edge
+      words = int'(lane_edge(lane) / WORD_EDGES) + 2;
+      last = edge0[lane] + words * WORD_EDGES - 3;
+      while (lane_edges[lane] < last - 3)
+        @(posedge core_clk);
+      last_ps = lane_rise_ps[lane] + (last - lane_edges[lane]) * lane_period_ps;
+      edges = 0;
+      rise_ps = now_ps() + after_ps + width_ps;
+      while (rise_ps < last_ps + 50.0) begin
+        edges++;
+        rise_ps += core_period_ps;
+      end
+      if (rise_ps > last_ps + lane_period_ps - 50.0 || after_ps + width_ps > core_period_ps - 20.0)
+        fail($sformatf("lane %0d: no core_clk edge puts the end of a %0.0f ps pulse %0.0f ps after it past edge %0d",
+                       lane, width_ps, after_ps, last - edge0[lane]));
+
+      // The model takes 0xAAAA before the new edge 0, which the old word's last edges get here. That word is
+      // lost to the reset.
+      edge0[lane] = last + 3;
+
+      // pulse
+      repeat (edges)
+        @(posedge core_clk);
+      #(after_ps * PS);
+      lane_rst_n[lane] = 1'b0;
+      #(width_ps * PS);
+      lane_rst_n[lane] = 1'b1;
+      @(posedge core_clk);
+      tick = tick_now();
+      steps::move_lane(lane, tick, words);
+      note($sformatf("lane %0d reset for %0.0f ps from %0.0f ps after a core_clk edge, tick %0d, edge 0 %0d words on",
+                     lane, width_ps, after_ps, tick, words));
     endtask
 
     static task automatic realign_at(input int phase);
@@ -1670,6 +1722,25 @@ module fribourg_ddc_tb;
     wait_lane_edge(1, (72 + 8) * WORD_EDGES);
     steps::wait_ticks(4);
     steps::check_sticky(0, 0, 0, "after the rejoins");
+  endtask
+
+  // Lane reset pulses shorter than a core_clk period, which no core_clk edge samples low. Each lane is still held
+  // off and rejoins on W0 + s, and a frame after the rejoins finds every pointer in place. The pulses fall 20 ps
+  // after a core_clk edge (across a lane_clk edge), in the middle of a period, 20 ps before the next edge
+  // (across a lane_clk edge), and one lasts 50 ps.
+  task automatic run_short_lane_reset();
+    steps::start("top_workload", 4, no_delays, 5);
+    steps::wait_ticks(4);
+    fork
+      steps::pulse_lane(0, 20.0, 372.0);
+      steps::pulse_lane(4, 625.0, 372.0);
+      steps::pulse_lane(5, 193.0, 372.0);
+      steps::pulse_lane(7, 500.0, 50.0);
+    join
+    wait_lane_edge(5, (72 + 8) * WORD_EDGES);
+    steps::frame_at(5, 1'b0);
+    steps::wait_ticks(4);
+    steps::check_sticky(0, 0, 0, "after the short resets");
   endtask
 
   // Lane 3 is held in reset for about 2 us. A frame in the middle of the outage finds its pointer in place,
@@ -2152,6 +2223,7 @@ module fribourg_ddc_tb;
   // buffer_sweep          every address of every column written and read back, three resets of each lane, a
   //                       rejoin behind a read of its column
   // rejoin_on_tick        rejoining words that arrive in the cycle of the tick's zero write
+  // short_lane_reset      lane resets shorter than a core_clk period, hold-off and rejoin in place (R4, R6)
   initial begin : dispatch
     real period_ns;
     if ($value$plusargs("test=%s", test_name) == 0)
@@ -2180,6 +2252,7 @@ module fribourg_ddc_tb;
       "test_mode":            run_test_mode();
       "buffer_sweep":         run_buffer_sweep();
       "rejoin_on_tick":       run_rejoin_on_tick();
+      "short_lane_reset":     run_short_lane_reset();
       default:                fail($sformatf("no run named %s", test_name));
     endcase
     $display("BENCH PASS");

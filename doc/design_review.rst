@@ -171,9 +171,12 @@ Second review
      - An asynchronous hold-off could change the capture enable inside its
        setup window and tear a word.
      - serious
-     - The hold-off asserts through two core_clk flops. The lane's word
-       register holds through the reset.
-     - ``fribourg_ddc_tb +test=lane_reset_handshake``
+     - The hold-off asserts through two core_clk flops, behind a catch flop
+       that the lane reset sets asynchronously, so a pulse shorter than a
+       core_clk period is held off too. The lane's word register holds
+       through the reset.
+     - ``fribourg_ddc_tb +test=lane_reset_handshake``,
+       ``fribourg_ddc_tb +test=short_lane_reset``
    * - S5
      - A lane reset could leave the write pointer one word off for good.
      - serious

@@ -570,7 +570,8 @@ Plan, section Resets, gives the full list.
    * - ``lane_rst_n_L``
      - Lane L's lane_clk domain resets (datapath, sequencer, word port and
        handshake) and its shadow settings return to defaults. The top holds
-       lane L off through two core_clk flops and zero-fills its column.
+       lane L off and zero-fills its column. A pulse shorter than a core_clk
+       period is held off like a longer one.
      - Lane L's ring registers (they can be written during the reset), its
        word register, the other lanes and the top.
      - The lane takes w[0] two edges after the first edge that samples the
@@ -603,7 +604,8 @@ Scan
 ====
 
 Every flop is a scan flop (SDFH) except the first stage of each
-``sync_2ff`` and the two flops of each ``reset_sync``, and the chains are
+``sync_2ff``, the two flops of each ``reset_sync`` and the hold-off catch flop
+of each lane receiver, and the chains are
 stitched by the layout scripts. The top has four chains.
 Chain k enters at ``scan_in[k]`` on the west edge, runs through lanes 0 to 7,
 comes back west through the top's own segment and leaves at ``scan_out[k]``

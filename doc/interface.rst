@@ -148,7 +148,8 @@ Top (``fribourg_ddc``)
      - 1 each
      - south, under lane L
      - asynchronous
-     - lane L's reset and the top's hold-off for lane L
+     - lane L's reset and the top's hold-off for lane L. A pulse shorter than
+       a core_clk period holds lane L off like a longer one.
    * - ``lane_data_0`` .. ``lane_data_7``
      - in
      - 16 each

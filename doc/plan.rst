@@ -361,7 +361,10 @@ Receivers
 ---------
 
 ``lane_receiver`` L synchronizes ``word_req_L`` with two core_clk flops. Its
-hold-off is ``lane_rst_n_L`` through two ordinary core_clk flops, assertion
+hold-off follows every reset that the lane takes, since the lane's
+``reset_sync`` takes a pulse of any width. A catch flop is set asynchronously by
+``lane_rst_n_L`` and cleared by the first core_clk edge after the release, and
+the hold-off is its output through two ordinary core_clk flops, assertion
 included, so the capture enable never changes inside a setup window. On a
 rising synchronized request while not held off, it captures the 128-bit word in
 one cycle and raises ``word_ack``. It drops ``word_ack`` when the synchronized
@@ -1004,8 +1007,9 @@ Changes from the first plan
   -phase.
 - A ring write to a lane whose apply is open is refused with BUSY, and the ring
   never stalls. In the first plan the write waited.
-- The top's hold-off asserts through two ordinary core_clk flops. The first plan
-  asserted it asynchronously into the capture enable.
+- The top's hold-off asserts through two ordinary core_clk flops, behind a catch
+  flop that takes a lane reset of any width. The first plan asserted it
+  asynchronously into the capture enable.
 - The first word after a hold-off or idle is written at W0 + s, and zero
   writes go on until that word.
 - After IDLE the column gate stays open for 256 zero writes.

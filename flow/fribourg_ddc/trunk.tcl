@@ -91,11 +91,14 @@ replace_cell u_read_mux/u_read_gate/u_icg ICGx4_ASAP7_75t_SL
 replace_cell u_bb_stream/u_fifo_gate/u_icg ICGx4_ASAP7_75t_SL
 set root_net [output_net u_core_clk_mux/u_out]
 
-# The first stage of each hold-off synchronizer stands beside its second stage, not out at the
-# lane_rst_n pin, where it would draw a branch of the trunk across the lane.
-foreach stage [get_cells -hierarchical u_receiver*/u_hold_sync/u_stage1] {
+# The hold-off's catch flop and first synchronizer stage stand beside the second stage, not out
+# at the lane_rst_n pin, where they would draw a branch of the trunk across the lane.
+foreach stage [get_cells -hierarchical u_receiver*/u_hold_sync/u_stage2] {
   set name [get_full_name $stage]
-  place_inst -name $name -location [inst_location [file dirname $name]/u_stage2] -status PLACED
+  set receiver [file dirname [file dirname $name]]
+  foreach cell [list $receiver/u_hold_catch [file dirname $name]/u_stage1] {
+    place_inst -name $cell -location [inst_location $name] -status PLACED
+  }
 }
 
 # GROUPS

@@ -22,12 +22,25 @@ module lane_receiver (
     .q     (request_seen)
   );
 
-  // The lane reset passes two ordinary flops like the request, assertion included,
-  // so that the capture enable never changes inside a setup window.
+  // The lane takes a reset pulse of any width, and a pulse between two clk edges would slip
+  // past the synchronizer. The catch flop is set by the reset at once and cleared by the first
+  // clk edge after the release, so the synchronizer sees every pulse. The hold-off still passes
+  // two ordinary flops, so that the capture enable never changes inside a setup window.
+  wire reset_caught_n;
+
+  (* keep *)
+  DFFASRHQNx1_ASAP7_75t_R u_hold_catch (
+    .CLK    (clk),
+    .D      (1'b0),
+    .RESETN (1'b1),
+    .SETN   (lane_rst_n),
+    .QN     (reset_caught_n)
+  );
+
   sync_2ff u_hold_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (lane_rst_n),
+    .d     (reset_caught_n),
     .q     (lane_up)
   );
 

@@ -586,7 +586,8 @@ Plan, section Resets, gives the full list.
      - SRAM contents, the top's settings and its apply logic.
      - Release on the second core_clk edge. The held words are captured, idle
        lanes are filled again for 256 ticks, and with ENABLE kept the stream
-       resumes at the first ``bb_frame``.
+       resumes at the first ``bb_frame``. Each lane then rejoins as after a
+       hold-off.
    * - ``ring_rst_n``
      - Every ring register of the top and the lanes returns to its default,
        and the lanes' shadows and the top's core copies follow. An open apply

@@ -44,8 +44,8 @@ Lane (``ddc_lane``)
      - 16
      - south
      - lane_clk
-     - input 150 / 325 ps (valid 325 ps after the edge, held 150 ps past the
-       next one). Bit 0 is the earliest bit in time.
+     - input 135 / 340 ps at the lane pin (valid 340 ps after the edge, held
+       135 ps past the next one). Bit 0 is the earliest bit in time.
    * - ``word_data``
      - out
      - 128
@@ -120,9 +120,10 @@ Lane (``ddc_lane``)
      - scan_clk
      - output 0 / 5 ns in shift
 
-The lane's ``lane_data`` window is the top's, applied at the lane pins, because
-the top's clock and data paths from its south pins to the lane are short wires.
-Flat timing checks the window from the top pins.
+The lane's ``lane_data`` window is the top's (150 / 325 ps at the top pins)
+widened by 15 ps at each end, which the top's wiring from its south pins to
+the lane pins may take out of it. Flat timing checks the top's window from the
+top pins.
 
 Top (``fribourg_ddc``)
 ----------------------
@@ -265,6 +266,7 @@ Baseband stream
   ``bb_lane`` gives the lane of each word.
 - A read is issued only when its word has a place. The places are the output
   register and a FIFO of 8 words behind it, and a credit count covers both.
+  Reads that wait issue as soon as a place is free.
 - When the stream is not held back, a word is on ``bb_data`` 4 core cycles
   after its address is in the SRAM address register, and 6 after the read is
   issued. At full load the stream carries one word per 4 core cycles.
@@ -376,7 +378,8 @@ synchronizers in ring_clk.
      - TL_GAIN
      - rw setting
      - 0x01A8
-     - [4:0] KP_SHIFT (8), [9:5] KI_SHIFT (13)
+     - [4:0] KP_SHIFT (8), [9:5] KI_SHIFT (13). The controller sets the gains
+       for its signal before it sets TL_ENABLE.
    * - 0x03
      - TL_STEP_LO
      - rw setting
@@ -562,9 +565,10 @@ Where requests meet
      - Outcome
    * - SRAM read and write of one lane in one cycle
      - The read owns the cycle and the write takes the next free cycle. Writes
-       of one lane (words and zero fills) keep their order, so a word that
-       arrives while the tick's zero write waits behind a read is written after
-       the zero.
+       of one lane (words and zero fills) keep their order, and a zero write
+       goes first when a word arrives in its cycle. So a word that arrives
+       while the tick's zero write waits behind a read is written after the
+       zero.
    * - Read and write on one SRAM address in one cycle
      - The read returns the older word and the write follows. Such a write is
        always at wp[L], so the read also meets the writer (next row) and
@@ -627,7 +631,8 @@ Where requests meet
        reload follows.
    * - Ring reset while a lane is idle
      - The IDLE shadow goes to 0 in the middle of an epoch, and the lane
-       restarts in the cycle in which its sequencer sees IDLE low.
+       restarts in the cycle in which its sequencer sees IDLE low. Which
+       sample becomes sample 0 is then free.
    * - Top apply during a core reset
      - Taken as usual, because the top's apply logic and copies are reset by a
        ring reset only. CLEAR and REALIGN have no further effect then, since

@@ -353,6 +353,7 @@ clock, so the lane can always wake.
 
 A ring reset can clear the IDLE shadow in the middle of an epoch. The sequencer
 then restarts in the cycle in which it sees IDLE low, and not at a boundary.
+Which sample becomes sample 0 is then free.
 
 Top
 ===
@@ -445,7 +446,8 @@ is complete return zeros without accessing the SRAM and without the underflow
 check.
 
 Full idle is the state in which all eight IDLE bits are set and every fill is
-complete. It starts and ends at tick boundaries. The pending reads are dropped
+complete. It starts and ends at tick boundaries. Full idle starts at the tick
+after the one in which the last fill completes. The pending reads are dropped
 when it starts, and once the reads already issued have left, the scheduler
 issues nothing, ``bb_valid`` stays low and the read path gates close. The tick
 counter keeps running. Clearing any IDLE bit ends full idle at the next tick
@@ -482,7 +484,7 @@ Core alone (``core_rst_n``)
    reset, so each lane keeps its current word and drops later ones (DROP).
    After release the receivers take the held words, and an idle lane is filled
    again for 256 ticks. With ENABLE kept, streaming resumes at the first
-   ``bb_frame`` after the release.
+   ``bb_frame`` after the release. Each lane then rejoins as after a hold-off.
 
 Ring alone (``ring_rst_n``)
    Every ring register in the top and the lanes returns to its default. The

@@ -58,11 +58,11 @@ changes keep the outputs in every cycle: release 1.2's synthesized top is proved
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane timing, func and shift, SS TT FF | met at 813.8 ps | setup WNS +17.3 ps (func, SS), hold +9.2 ps (FF); release 1.2: +24.2 ps and +9.1 ps | release-lane-4, release-lane-3 |
-| Top timing, func and shift, SS TT FF | met at 1017.2 ps | setup WNS +39.5 ps (FF), hold +13.2 ps (FF); electrical passes | release-top-3 |
+| Top timing, func and shift, SS TT FF | met at 1017.2 ps | setup WNS +39.5 ps (FF), hold +13.2 ps (FF); electrical passes. An estimate: the SRAM has a single typical view, which is read at every corner with its cell delays derated 10% each way | release-top-3 |
 | Flat timing across the hierarchy, func and shift, SS and FF | met | func: setup +17.35 ps (SS), hold +9.37 ps (FF); shift: hold +23.67 ps (SS), +9.37 ps (FF); no endpoint untimed (OpenSTA) | flat-10 |
 | Lane throughput | one word per 40 lane cycles | 39.97 cycles per word | release-lane-4 |
 | Top throughput | one word per 4 core cycles | 4.00 cycles per word | release-top-3 |
-| Lane size | about 27,000 cells (planned after synthesis: 34,500); TAPS 12 to 20 | 32,616 cells at TAPS = 12 (34,517 before the gating change) | release-lane-4 |
+| Lane size | about 27,000 cells (planned after synthesis: 34,500); TAPS 12 to 19 supported | 32,616 cells at TAPS = 12 (34,517 before the gating change) | release-lane-4 |
 | Top's own size | about 12,000 cells (planned after synthesis: 15,400) | 15,340 cells | release-top-3 |
 | Outlines | lane at most 11,214 um2, top at most 202,230 um2 | 85.104 x 131.76 um (11,213 um2), 780.192 x 259.2 um (202,226 um2) | release-lane-4, release-top-3 |
 | Lane utilization | 58% | 58.4% (cells 58.0%, taps 0.5%) | layout-checks-14 |
@@ -74,9 +74,9 @@ changes keep the outputs in every cycle: release 1.2's synthesized top is proved
 | ring_clk and scan_clk to every lane | balanced | ring_clk 50.2 ps and scan_clk 19.8 ps apart across the lane pins | layout-checks-15 |
 | Hold-buffer area | under 8% (lane), 10% (top) | 1.15%, 1.82% | layout-checks-14, layout-checks-15 |
 | SLVT share | at most 35% of cells | 5.1% (lane), 1.7% (top) | layout-checks-14, layout-checks-15 |
-| Full-load power, sign-off's check at TT on the workload run | lane at most 17.0 mW, 20% under release 1.2's 21.19 mW | lane 14.68 mW (21.19 in release 1.2), top with its eight lanes and SRAMs 188.92 mW (241.05 in release 1.2) | release-lane-4, release-top-3, release-lane-3, release-top-2 |
+| Full-load power, sign-off's check at TT on the workload run | lane at most 17.0 mW, 20% under release 1.2's 21.19 mW | lane 14.68 mW (21.19 in release 1.2), top with its eight lanes and SRAMs 188.92 mW (241.05 in release 1.2), an estimate with each SRAM at 5 mW | release-lane-4, release-top-3, release-lane-3, release-top-2 |
 | Idle over full-load power | at most 15% | routed lane 9.6% (1.162 mW over 12.094 mW at SS), routed top with its eight lanes 13.9% (13.446 mW over 96.620 mW at SS, SRAMs apart), on sign-off's netlists and SPEFs; the ratio rose from 7.2% and 10.3% (power-5) as full load fell | power-7 |
-| Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.33%, top 0.97%, each bump fed over a 16 um pad on its pair of M9 straps | release-lane-4, release-top-3 |
+| Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.33%, top 0.97% (an estimate with each SRAM at 5 mW), each bump fed over a 16 um pad on its pair of M9 straps | release-lane-4, release-top-3 |
 | Equivalence | netlists equal to the RTL | sign-off's equivalence passes at both levels; both levels' own proofs run with unknowns free | release-lane-4, release-top-3, equiv-lane-2, equiv-top-1 |
 | Bench mutants | 26 of 30 and 14 of 20 at each level | lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the same by the design lists alone, which bind at a release | release-lane-4, release-top-3 |
 | Bench coverage | 90% of RTL lines and branches at each level | lane 100% and 99.8%, top 97.8% and 96.0% | release-lane-4, release-top-3 |

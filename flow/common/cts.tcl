@@ -209,6 +209,9 @@ proc climb_one_level {hook} {
 if {![info exists early_aim]} {
   set early_aim 0
 }
+if {![info exists early_buffers]} {
+  set early_buffers [list $late_buffer]
+}
 foreach {pattern offset} $early_groups {
   set target [expr {$schedule_mean + $offset + $early_aim}]
   set member 0
@@ -247,21 +250,31 @@ foreach {pattern offset} $early_groups {
     }
     set anchor [[[[ord::get_db_block] findITerm $hook] getInst] getLocation]
     set location [lmap coordinate $anchor {expr {double($coordinate) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
-    # A stage stays only if it brings the member nearer to its schedule.
+    # Each stage is the cell of the list that brings the member nearest to its schedule, and
+    # stays only if it brings it nearer, since one stage of a single cell can step further than
+    # the schedule's tolerance.
     set stages 0
     set load $hook
     while {[pin_arrival $pin] < $target} {
       if {$stages >= $delay_stages_max} {
         error "cts: early member $pin still short of $target ps after $stages stages"
       }
-      set before [pin_arrival $pin]
-      set buffer [buffer_before $load $late_buffer $location early_${member}_[incr stages]]
-      if {abs([pin_arrival $pin] - $target) > abs($before - $target)} {
+      set best ""
+      set best_miss [expr {abs([pin_arrival $pin] - $target)}]
+      foreach cell $early_buffers {
+        set buffer [buffer_before $load $cell $location early_${member}_trial]
+        set miss [expr {abs([pin_arrival $pin] - $target)}]
         remove_buffers $buffer
         set ::delay_buffers [lrange $::delay_buffers 0 end-1]
-        incr stages -1
+        if {$miss < $best_miss} {
+          set best $cell
+          set best_miss $miss
+        }
+      }
+      if {$best eq ""} {
         break
       }
+      set buffer [buffer_before $load $best $location early_${member}_[incr stages]]
       set load [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
     }
     puts [format "cts: early member %s up %d levels, %d stages, %.1f ps against %.1f ps" $pin $levels $stages \

@@ -44,10 +44,14 @@ set root_delay_target 350
 # The SRAM clock pins come from the committed schedule. Each is fed through its gate from higher
 # up the tree and padded with these buffers.
 set late_buffer BUFx4_ASAP7_75t_L
-# The SRAM pins are aimed 12 ps after their schedule here, because routing brought them 15 ps
-# nearer to the registers' mean than the placement estimate did: their arms are wide trunk
-# wire, while the registers sit behind the builder's leaf trees (run top-cts-16).
-set early_aim 12
+# The SRAM pins are aimed 18 ps after their schedule here, because after routing, with
+# sign-off's extraction, they arrive 13 to 25 ps earlier against the registers' mean than the
+# placement estimate gives (18.5 ps on average in top-route-6): their arms are wide trunk wire,
+# while the registers sit behind the builder's leaf trees.
+set early_aim 18
+# One stage of late_buffer added more than 27 ps at an SRAM gate, so a pin 13 ps short of its aim
+# stayed without one (top-route-6). The padding takes whichever of these lands nearest.
+set early_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # BALANCED NETS
 # scan_clk is no clock in the functional constraints that the tree builder reads, so it gets a

@@ -11,15 +11,25 @@ and for tools that read the top's lanes as blocks. The ports and their
 behaviour are specified in Interface, and the floorplan and clocking in Plan,
 sections Floorplan and Clocks.
 
-The figures below come from the layouts named in the tables. Release 1.3
-(commit df43b52, ``runs/release_1_3.rst``) has new layouts of both levels:
-its runs are ``release-lane-4`` and ``release-top-3`` under the release bars,
-the normal runs ``signoff-lane-10`` and ``signoff-top-9`` on the same build,
-and the checks of the project's own on that build (``flat-10``, ``scan-10``,
-``power-7``, ``layout-checks-14`` and ``-15``, ``handoff-8``,
-``view-flat-3``). A row that names an older run gives a figure that release
-1.3 did not measure again, and says from which release it comes. The state of
-sign-off comes first, because the top is not signed off.
+The figures below come from the layouts named in the tables. Release 1.3 is
+commit df43b52 (``runs/release_1_3.rst``). After it, the top's hold-off takes
+a lane reset pulse shorter than a core_clk period, and the top has a new
+layout on the unchanged lane (commit 8964031, ``runs/hold_off.rst``). Its runs
+are the normal runs ``signoff-lane-12`` and ``signoff-top-11`` and the checks
+of the project's own on the same build (``flat-11``, ``scan-11``,
+``power-8``, ``layout-checks-16`` and ``-18``, ``handoff-9``,
+``view-flat-4``). The lane's layout is release 1.3's byte for byte, so its
+release run ``release-lane-4`` stands. A row that names an older run gives a
+figure that was not measured again, and says from which release it comes. The
+state of sign-off comes first, because the top is not signed off.
+
+What changed for the chip team after release 1.3:
+
+- Each lane receiver of the top has a catch flop in front of its hold-off
+  synchronizer, so a ``lane_rst_n_L`` pulse shorter than a core_clk period
+  holds the lane off like a longer one (Resets). It is not a scan flop. The
+  top's layout, netlist, SPEFs and hand-off SDCs are new; the lane's views are
+  unchanged.
 
 What changed for the chip team in release 1.3:
 
@@ -42,19 +52,20 @@ What changed for the chip team in release 1.3:
      - Verdict
      - Run
    * - ``ddc_lane``
-     - SIGNOFF PASS under the release bars and in the normal run, 27 checks
-     - ``release-lane-4``, ``signoff-lane-10`` (normal run, same layout)
+     - SIGNOFF PASS in the normal run (28 checks) and, on the same layout,
+       under the release bars (27 checks, lock not applicable in a clone)
+     - ``signoff-lane-12``, ``release-lane-4``
    * - ``fribourg_ddc``
-     - SIGNOFF FAIL under the release bars: 28 checks pass, constrained fails
-       on exactly its two 'tool:' rows (a fault of the command in the top's
-       shift mode), which the release bars do not allow; the normal run gives
-       SIGNOFF OPEN on the same rows
-     - ``release-top-3``, ``signoff-top-9`` (normal run, same layout)
+     - SIGNOFF OPEN in the normal run: 28 checks pass, constrained fails on
+       exactly its two 'tool:' rows (a fault of the command in the top's shift
+       mode). The release bars do not allow them, and release 1.3's top gave
+       SIGNOFF FAIL on the same rows alone
+     - ``signoff-top-11``, ``release-top-3``
    * - Both levels timed as one design
      - flat timing PASS in func and shift mode at SS and FF (func setup
-       +17.35 ps at SS, hold +9.37 ps at FF; shift hold +23.67 ps at SS,
+       +17.35 ps at SS, hold +9.37 ps at FF; shift hold +23.60 ps at SS,
        +9.37 ps at FF)
-     - ``flat-10``
+     - ``flat-11``
 
 Outlines
 ========
@@ -99,15 +110,15 @@ cells.
    * - Utilization (specification 58% and 52%)
      - 58.4%
      - 52.2%
-     - ``layout-checks-14``, ``layout-checks-15``
+     - ``layout-checks-16``, ``layout-checks-18``
    * - Channels between lanes (at most 12 um)
      - none
      - 11.66 um
-     - ``layout-checks-15``
+     - ``layout-checks-18``
    * - Cells placed
      - 35,187
-     - 21,024 of the top's own
-     - ``layout-checks-14``, ``layout-checks-15``
+     - 20,842 of the top's own
+     - ``layout-checks-16``, ``layout-checks-18``
 
 Every macro in the top, lanes and SRAMs alike, stands in orientation R0 and is
 fixed. Lane L and its
@@ -296,12 +307,12 @@ includes the SRAMs is an estimate.
      - 0.75%
      - the lane's M6 pins
      - 0.33% (2.33 mV)
-     - ``release-lane-4``
+     - ``signoff-lane-12``
    * - ``fribourg_ddc``
      - 2.25%
      - each bump over a 16 um pad on its pair of M9 straps
-     - 0.97% (6.82 mV)
-     - ``release-top-3``
+     - 0.96% (6.71 mV)
+     - ``signoff-top-11``
 
 The top's analysis stops at the lanes' pins: each lane enters it as one load
 with its sign-off power, fed through its M6 pin shapes from the top's M7. The
@@ -356,40 +367,40 @@ width Y centred on X, measured from the top's pin.
      - Run
    * - ``lane_clk_L``
      - 8,345 per lane, from the top pin
-     - means 593.8 to 596.5, skew 15.8
-     - ``layout-checks-15``
+     - means 592.9 to 593.2, skew 15.8
+     - ``layout-checks-18``
    * - ``lane_clk_L``
      - the top's wire from its pin to the lane pin
-     - 36.3 to 38.9
-     - ``layout-checks-15``
+     - 35.4 to 35.6
+     - ``layout-checks-18``
    * - ``lane_clk``
      - 8,345, from the lane pin (lane alone)
      - mean 557.5, skew 15.8
-     - ``layout-checks-14``
+     - ``layout-checks-16``
    * - ``core_clk``
-     - 3,736 off the schedule, through the drawn trunk
-     - mean 355.6 (318.7 to 376.7), skew 58.0
-     - ``layout-checks-15``
+     - 3,744 off the schedule, through the drawn trunk
+     - mean 359.3 (316.0 to 388.8), skew 72.8
+     - ``layout-checks-18``
    * - ``u_jitter_buffer/u_sram*`` clock pins
      - 8, scheduled at the core_clk mean -80
-     - 258.4 to 282.7, worst 17.2 off the schedule
-     - ``layout-checks-15``
+     - 262.2 to 284.4, worst 17.2 off the schedule
+     - ``layout-checks-18``
    * - ``ring_clk``
      - 8,109, lanes included
-     - mean 726.1 (680.7 to 857.8), skew 177.1
-     - ``layout-checks-15``
+     - mean 572.0 (518.7 to 738.4), skew 219.7
+     - ``layout-checks-18``
    * - ``ring_clk``
      - the eight lane pins
-     - 525.1 to 575.3
-     - ``layout-checks-15``
+     - 363.2 to 418.2
+     - ``layout-checks-18``
    * - ``scan_clk``
-     - 78,741, lanes included
-     - mean 756.9 (572.8 to 1,077.7)
-     - ``layout-checks-15``
+     - 78,749, lanes included
+     - mean 758.5 (577.8 to 1,081.9)
+     - ``layout-checks-18``
    * - ``scan_clk``
      - the eight lane pins
-     - 438.0 to 457.8
-     - ``layout-checks-15``
+     - 440.4 to 462.1
+     - ``layout-checks-18``
 
 From release 1.1 the ``layout-checks`` runs read sign-off's SS SPEF of each
 level, as the ``flat`` and ``signoff`` runs do; release 1.0's read the
@@ -414,12 +425,12 @@ it. At SS every scheduled arrival must land within 20 ps of its schedule.
      - ``u_frontend/u_capture/capture_word*/CLK`` (16)
      - +305 ps
      - 850.4 to 854.3 from the lane pin against 862.5, 12.1 off at worst
-     - ``layout-checks-14``
+     - ``layout-checks-16``
    * - ``fribourg_ddc``
      - ``u_jitter_buffer/u_sram*/u_macro/clk`` (8)
      - -80 ps
-     - 258.4 to 282.7 against 275.6, 17.2 off at worst
-     - ``layout-checks-15``
+     - 262.2 to 284.4 against 279.3, 17.2 off at worst
+     - ``layout-checks-18``
 
 The late capture keeps the SerDes window at the lane's registers with positive
 setup at FF and hold at SS, while the clock path shrinks at FF. The early SRAM
@@ -665,15 +676,15 @@ number of flops inverts.
    * - Figure
      - Run
    * - Chain lengths and polarities above, on sign-off's final netlists
-     - ``scan-10``
+     - ``scan-11``
    * - Lockup latches, one per chain in each lane and one in the top's
        segment, 9 per chain and 36 in all
-     - ``scan-10``
+     - ``scan-11``
    * - Shift of the routed lane, the routed top and the whole routed
        hierarchy passes, 78,559 scan flops on 4 chains, 19,900 shift cycles
-     - ``scan-10``
-   * - Shift hold flat at SS and FF: +23.67 ps at SS, +9.37 ps at FF
-     - ``flat-10``
+     - ``scan-11``
+   * - Shift hold flat at SS and FF: +23.60 ps at SS, +9.37 ps at FF
+     - ``flat-11``
 
 A chain inverts when it passes an odd number of inverting cells, the scan
 flops (which pass the chain on from QN) and the inverters between them alike.
@@ -734,34 +745,35 @@ power with that activity. The SRAMs stay out of the ratio.
      - Run
    * - Top with eight lanes, routed, standard cells
      - SS
-     - 96.620
-     - 13.446
-     - 13.9%
-     - ``power-7``
+     - 96.807
+     - 13.531
+     - 14.0%
+     - ``power-8``
    * - Lane, routed, standard cells
      - SS
      - 12.094
      - 1.162
      - 9.6%
-     - ``power-7``
+     - ``power-8``
    * - Eight SRAMs, **estimate** at 5 mW each, scaled by their clock
      -
      - 40.00
      - 0.00
      - not counted
-     - ``power-7``
+     - ``power-8``
    * - Lane, sign-off's workload
      - TT
      - 14.68 (21.19 in release 1.2)
      -
      -
-     - ``release-lane-4``
+     - ``signoff-lane-12``
    * - Top with lanes and SRAMs, sign-off's workload, **estimate**
      - TT
-     - 188.92 (157.43 in lanes and SRAMs; 241.05 in release 1.2)
+     - 189.13 (157.43 in lanes and SRAMs; 188.92 in release 1.3, 241.05 in
+       release 1.2)
      -
      -
-     - ``release-top-3``
+     - ``signoff-top-11``
 
 The idle ratio rose from release 1.2's 7.2% (lane) and 10.3% (top) because the
 lane's full load fell, while idle kept its clock trunks and synchronizers.
@@ -818,28 +830,28 @@ holds them at +13.62 ps at FF (``flat-6``).
      - Sign-off takes one Liberty view per corner for a macro in every mode,
        and the lane's is its func view, so the top's shift mode sees the
        lanes' 16 lane_clk and ring_clk pins without a clock. Flat shift-mode
-       timing stands in and passes (``flat-10``).
+       timing stands in and passes (``flat-11``).
    * - ``early/fribourg_ddc:constrained:input_delay/shift``
      - tool
      - Same cause, ``lane_clk_0`` to ``lane_clk_7`` and ``ring_clk`` count as
        data inputs of the lanes (9 inputs). Flat shift-mode timing stands in.
    * - ``fribourg_ddc:constrained:clock/shift``
      - tool
-     - The same fault in the whole runs (``signoff-top-7`` to ``-9``,
-       ``release-top-1`` to ``-3``, sign-off 1.6d) and in ``tool-retry-1``,
+     - The same fault in the whole runs (``signoff-top-7`` to ``-9`` and
+       ``-11``, ``release-top-1`` to ``-3``, sign-off 1.6d) and in ``tool-retry-1``,
        the check run alone on release 1.2's layouts. Naming the lane's shift
        views through the shift mode's variables does not reach the command's
        macro views (``probe-tool-1``). Flat shift-mode timing stands in and
-       passes (``flat-10``).
+       passes (``flat-11``).
    * - ``fribourg_ddc:constrained:input_delay/shift``
      - tool
      - The same fault in the whole runs. Flat shift-mode timing stands in.
    * - ``view_timing``
      - miss
      - The lane's Liberty views are optimistic against flat timing at lane
-       pins, by up to +515.27 ps in setup and +13.41 ps in hold at SS
-       (``view-flat-3``, Hand-off views below). Flat timing of those pins
-       passes (``flat-10``).
+       pins, by up to +515.19 ps in setup and +13.34 ps in hold at SS
+       (``view-flat-4``, Hand-off views below). Flat timing of those pins
+       passes (``flat-11``).
 
 Hand-off views
 ==============
@@ -893,23 +905,23 @@ the project's SDC at every endpoint. ``make handoff-bad`` shows each of these
 checks rejecting a damaged copy, among them an SDC that sources a missing
 file (``runs/handoff.rst``).
 
-In ``handoff-8`` (release 1.3) all twelve SDCs passed, with sign-off's worst
-slacks at every corner. On release 1.2's layouts (``handoff-6``) they were also
+In ``handoff-9`` (the current layouts) all twelve SDCs passed, with
+sign-off's worst slacks at every corner, as in ``handoff-8`` (release 1.3). On release 1.2's layouts (``handoff-6``) they were also
 compared once with the constraints that sign-off read in ``release-lane-3``
 and ``release-top-2``, and were equal line for line and pin for pin.
 
 The lane's Liberty views are compared with flat timing by ``make view-vs-flat``, which
 times every lane pin through the view in all eight lanes and flat, in func and shift mode at
-SS, TT and FF. On release 1.3 the comparison fails (run ``view-flat-3``, run record Lane
-views against flat timing), as it did on release 1.2. Where the top bounds a path into the
+SS, TT and FF. On the current layouts the comparison fails (run ``view-flat-4``, run record
+Lane views against flat timing), as it did on releases 1.2 and 1.3. Where the top bounds a path into the
 lane without clock latency (the acknowledge, the resets, the chain entries in func mode and
 every functional input in shift mode), the view credits the latency of the lane's capturing
 register to the top, and its slack is up to 515 ps (func) and 585 ps (shift) above the flat
 slack at SS. Elsewhere the view is a few ps optimistic, because the view leaves out the
-transition of the lane's held clock mux inputs that OpenSTA counts: at SS up to 13.4 ps in
+transition of the lane's held clock mux inputs that OpenSTA counts: at SS up to 13.3 ps in
 hold in func mode, at the ring hops between lanes, and 2.9 ps in shift mode. Sign-off's
 slack for the top at these pins therefore rests on flat timing, which passes
-(``flat-10``), and the chip team should time them flat, not through the view.
+(``flat-11``), and the chip team should time them flat, not through the view.
 ``make view-vs-flat-bad`` shows the comparison rejecting a view with one setup arc made
 25 ps faster.
 

@@ -617,10 +617,13 @@ The late branch is grown from LVT buffers in front of the capture registers'
 leaf nets until their mean reaches the schedule. At the top, each SRAM's gate
 hangs by an arm of its own, with a buffer beside the gate, on the trunk's
 lowest node nearest to it, well ahead of the column's tap, and padding buffers
-bring the pin to its schedule; a stage is kept only where it brings the pin
-nearer. The padding aims 12 ps after the schedule, because routing brings the
-SRAM pins, on wide trunk wire, about 15 ps nearer the registers' mean than the
-placement estimate does.
+bring the pin to its schedule. Each stage is the one of four buffers (BUFx2 and
+BUFx4, SLVT and LVT) that lands nearest, and it is kept only where it brings
+the pin nearer. The padding aims 18 ps after the schedule, because after
+routing the SRAM pins, on wide trunk wire, arrive 13 to 25 ps earlier against
+the registers' mean than the placement estimate gives (18.5 ps on average in
+one layout). Any of the four adds about 26 ps at an SRAM gate, so a pin can
+stay up to about 13 ps off the aim.
 
 The SRAM group sits 80 ps early. The address and data launched from the
 buffer's registers at 350 ps meet SRAM pins clocked at 270 ps, which helps hold

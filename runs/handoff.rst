@@ -351,6 +351,24 @@ same build with 9dcccca's damage script (117 s), and each was rejected by its ve
     hand-off read-back rejects moved_buffer_load:
       pin_order: fribourg_ddc and ddc_lane FAIL (1 failures)
 
+The top laid out again (handoff-9, handoff-bad-5)
+=================================================
+
+``handoff-9`` is ``make handoff THREADS=8`` at 8964031, on the top laid out again with the
+hold-off catch flop and the unchanged lane, in 193 s. Every check passed: 37,217 of the lane's
+and 23,329 of the top's drivers with loads annotated at each corner, none unannotated; both
+GDS at their LEF's size with every pin and label; 1040 of 1040 north pins reached by their
+receiver's wire. The twelve SDCs read alone with 0 rows differing from the project's SDC, and
+their worst slacks are sign-off's (``signoff-lane-12``, ``signoff-top-11``)::
+
+    handoff_readback: ddc_lane func SS timing: setup 18996 endpoints, worst 17.3476 ps, hold 18840 endpoints, worst 26.0773 ps, 38775 rows, 0 differ from the project's SDC
+    handoff_readback: fribourg_ddc func FF timing: setup 9289 endpoints, worst 65.3607 ps, hold 9176 endpoints, worst 12.0505 ps, 19600 rows, 0 differ from the project's SDC
+    handoff: PASS
+
+``handoff-bad-5`` ran the seven cases on the same build (104 s), and each was rejected by its
+verdict. This layout has no repair buffer on lane 0's word nets either, so the damage step
+put its own on net ``_1005_``.
+
 Not checked
 ===========
 

@@ -1121,6 +1121,168 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - 5 passed, 0 failed in 12.3 minutes
+   * - ``bench-short-1``
+     - 89b791f and 9fac833 (RTL), 7925232 (bench)
+     - top bench run short_lane_reset, both simulators
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL on 89b791f's RTL (lane 0's new word 64 read at tick 149 where word 62 belongs), PASS on 9fac833's; the other thirteen runs pass, but core_reset stops on an unknown bb_data in the four-state simulator at both commits
+   * - ``lane-route-6``
+     - 89b791f, new machine, THREADS=8
+     - routed lane through its ECO
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - final DEF, GDS and views byte for byte those of release 1.3; rebuilt from the tree stage at 8964031 with the same result
+   * - ``signoff-lane-11``, ``-12``
+     - 89b791f, lane-route-6
+     - sign-off, normal
+     - +17.3 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 28 passed (lock in place), record 21 of 21; the figures of signoff-lane-10; -12 repeats -11 after a stopped run had emptied its folder
+   * - ``top-route-6``
+     - 9fac833 (top), lane-route-6 views, THREADS=8
+     - routed top through its ECO
+     - +65.17 (router)
+     - 0
+     - +12.87 (router)
+     - 0
+     - 0
+     - the ECO mended 4 endpoints with 7 hold buffers; 6 minutes from synthesis; SRAM clock schedule missed by 0.5 ps (layout-checks-17)
+   * - ``top-check-1``
+     - 9fac833, top-route-6
+     - sign-off --only crossings,slack,electrical (top)
+     - +65.4 (FF)
+     - 0
+     - +12.0 (FF)
+     - n/a
+     - n/a
+     - PASS, 3 of 3 checks; crossings 13 of 13 with the catch flop's reset entry; 20 minutes
+   * - ``layout-checks-16``
+     - 89b791f, lane-route-6, signoff-lane-11's SS SPEF
+     - own layout checks, lane
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, every figure of layout-checks-14
+   * - ``layout-checks-17``
+     - 9fac833, top-route-6, top-check-1's SS SPEF
+     - own layout checks, top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL: SRAM clock pins 258.2 to 281.3 ps against 278.7 ps, u_sram1 20.5 ps early (limit 20); the other targets pass
+   * - ``signoff-top-10``
+     - 9fac833, top-route-6
+     - sign-off, normal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped after 10 minutes, with lock to placement passing, once layout-checks-17 had failed
+   * - ``top-route-7``
+     - 8964031 (SRAM aim 18 ps, nearest of four pad buffers), THREADS=8
+     - routed top through its ECO
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - redone from the tree stage; the ECO mended 4 endpoints with 5 hold buffers; u_sram1 padded with BUFx2_ASAP7_75t_SL
+   * - ``layout-checks-18``
+     - 8964031, top-route-7, signoff-top-11's SS SPEF
+     - own layout checks, top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: hold buffers 406 cells, 1.15%; SLVT 1.7%; utilization 52.2%, channels 11.66 um; core_clk mean 359.3 ps, 316.0 to 388.8 ps, skew 72.8 ps; SRAM pins within 17.2 ps; lane_clk 592.9 to 593.2 ps per lane
+   * - ``scan-11``
+     - 8964031, signoff-lane-12's and signoff-top-11's netlists
+     - scan shift
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: lane 9,338 scan flops on 4 chains, top 3,887, whole hierarchy 78,559; every bad case rejected; 4 minutes
+   * - ``flat-11``
+     - 8964031, sign-off's netlists and SPEFs
+     - flat timing
+     - +17.35 (func SS)
+     - 0
+     - +9.37 (FF)
+     - n/a
+     - n/a
+     - PASS: func FF setup +65.34, func SS hold +26.08, shift SS hold +23.60, shift FF hold +9.37; no endpoint untimed; 483 s at THREADS=2
+   * - ``handoff-9``
+     - 8964031, the same build
+     - hand-off views and read-back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handoff PASS in 193 s at THREADS=8; 1040 of 1040 north pins reached; twelve SDCs that source nothing, 0 rows differ
+   * - ``handoff-bad-5``
+     - 8964031, the same build
+     - hand-off bad cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all seven damaged copies rejected by their checks' verdicts; 104 s
+   * - ``view-flat-4``
+     - 8964031, sign-off's netlists and SPEFs
+     - lane views against flat timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL as view-flat-3: +515.19 ps setup (func SS), +584.63 ps (shift SS), +13.34 ps hold; view-vs-flat-bad rejects its edited view; 510 s
+   * - ``signoff-top-11``
+     - 8964031, top-route-7, lanes of lane-route-6
+     - sign-off, normal, --record
+     - +65.4 (FF)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF OPEN fribourg_ddc, 28 passed, constrained open on its two 'tool:' rows alone; record written; IR 0.96%, power_mw=189.13; 62 minutes
+   * - ``power-8``
+     - 8964031, sign-off's netlists and SPEFs
+     - idle over full load, lane and top, SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: lane 1.162 mW over 12.094 mW = 9.6%, top 13.531 mW over 96.807 mW = 14.0%; 48 minutes for the top at THREADS=3
+   * - ``pictures-7``
+     - 8964031, the same build
+     - pictures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the routed top drawn again from top-route-7; the lane's picture and option record byte for byte the committed ones
 
 Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, 1e99307, f63cbb1 and
 73d0daa, named in the rows above and in the run records, belonged to a development history
@@ -1134,4 +1296,5 @@ Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``benches.rst``, ``top_placement.rst``, ``lane_clock_tree.rst``, ``checks.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``, ``eco.rst``,
-``handoff.rst``, ``power_recovery.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``view_timing.rst``.
+``handoff.rst``, ``power_recovery.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``view_timing.rst``,
+``hold_off.rst``.

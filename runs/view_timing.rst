@@ -352,6 +352,27 @@ layouts, views, netlists and SPEFs are those of the same inputs::
 with lane_data[0]'s setup rise +0.09 to +0.11 ps optimistic as written and +25.09 to
 +25.11 ps edited, in 8 of 8 lanes.
 
+Run view-flat-4, the top laid out again
+=======================================
+
+``make view-vs-flat THREADS=3`` at 8964031, on the top laid out again with the hold-off catch
+flop and the unchanged lane, with sign-off's netlists and SPEFs of ``signoff-lane-12`` and
+``signoff-top-11``, in 510 s beside the top's sign-off. The lane's views are those of release
+1.3, and the table moves by at most 0.4 ps::
+
+    mode   corner   arcs  setup max  setup min   hold max   hold min optim. missing  verdict
+    func   SS       3312    +515.19    -587.69     +13.34      -0.16   1124      16  FAIL
+    func   TT       3312    +374.77    -431.07      +7.11      -0.34   1118      16  FAIL
+    func   FF       3312    +295.45    -339.72      +5.10      -0.65   1100      16  FAIL
+    shift  SS       2912    +584.63      -1.30      +2.62      +0.35   2897      28  FAIL
+    shift  TT       2912    +426.53      -0.88      +2.10      -0.72   2891      28  FAIL
+    shift  FF       2912    +332.79      -0.21      +1.06      -1.15   2903      28  FAIL
+    view_timing: FAIL
+
+``make view-vs-flat-bad`` right after it rejected the edited view by its verdict, with
+lane_data[0]'s setup rise +0.10 to +0.11 ps optimistic as written and +25.10 to +25.11 ps
+edited, in 8 of 8 lanes.
+
 Development pass (view-flat-dev-1)
 ==================================
 

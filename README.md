@@ -10,18 +10,21 @@ baseband. A register ring at 100 MHz configures every lane and the top.
 
 ![Routed top, 780.2 x 259.2 um](runs/images/fribourg_ddc_route.png)
 
-The routed top of release 1.3 (780.2 x 259.2 um, the layout of signoff-top-9 and release-top-3), drawn by `make pictures` from its final DEF with the options recorded in `runs/images/fribourg_ddc_route.txt`: the eight lanes in a row along the
+The routed top (780.2 x 259.2 um, the layout of signoff-top-11), drawn by `make pictures` from its final DEF with the options recorded in `runs/images/fribourg_ddc_route.txt`: the eight lanes in a row along the
 south edge, each with its SRAM over its east end, the top's units coloured in the band above them, and the
 supply straps faint. The routed lane is `runs/images/ddc_lane_route.png`.
 
 ## State
 
-The current release is 1.3, commit df43b52 (`runs/release_1_3.rst`). A clean checkout of it, with build/
-empty, built both levels and ran their whole sign-off, normal (`make signoff THREADS=8 SIGNOFF_THREADS=10`:
-signoff-lane-10, signoff-top-9) and then under the release bars (`make signoff-release`: release-lane-4,
-release-top-3), followed by the hand-off and the checks of the project's own on the same build. Every figure
-below comes from those runs unless its row names another. Release 1.2 is commit 63130dd
-(`runs/release_1_2.rst`) and stays buildable from its commit.
+The current release is 1.3, commit df43b52 (`runs/release_1_3.rst`). Since then the top's hold-off follows
+a lane reset pulse shorter than a core_clk period (9fac833, `runs/hold_off.rst`), and the top was laid out
+again on the unchanged lane, with its SRAM clock pins aimed anew (8964031). On this machine, with build/ empty
+at the start, both levels were built at 8964031 and signed off whole in the normal run (signoff-lane-12,
+signoff-top-11), followed by the hand-off and the checks of the project's own on the same build. Every figure
+below comes from those runs unless its row names another. The lane's layout is release 1.3's byte for byte,
+so its release run (release-lane-4) still stands; the new top has not been run under the release bars, which
+it can't pass while its two 'tool:' rows are open. Release 1.2 is commit 63130dd (`runs/release_1_2.rst`) and
+stays buildable from its commit.
 
 Release 1.3 changes the lane's RTL to save power: its once-per-input registers now sit behind clock gates,
 and the CIC's comb delays are a ring of ten gated entries (290c849, `runs/power_recovery.rst`, plan section
@@ -30,62 +33,67 @@ baseband stream control no longer leaves its credit and pending registers open t
 (9bc140d), and the hand-off's SDCs source nothing (`runs/handoff.rst`). A new check compares the lane's views
 with flat timing (`runs/view_timing.rst`); it fails, and the miss is listed below.
 
-- The lane is signed off: **SIGNOFF PASS ddc_lane** under the release bars (release-lane-4) and in the normal
-  run (signoff-lane-10), 27 checks each.
-- The top is **not signed off**: under the release bars it gives **SIGNOFF FAIL fribourg_ddc** (release-top-3),
-  and the normal run **SIGNOFF OPEN fribourg_ddc** (signoff-top-9). In both, 28 checks pass and constrained fails
-  on exactly its two 'tool:' rows in the top's shift mode, where the command takes one view of the lane per
-  corner for every mode. The release bars allow nothing open.
-- Flat timing across the hierarchy passes in both modes at SS and FF (flat-10); it stands in for the two rows.
-- Scan shift, idle power, the hand-off read-back and the layout targets pass (scan-10, power-7, handoff-8,
-  layout-checks-14 and 15).
+- The lane is signed off: **SIGNOFF PASS ddc_lane** in the normal run (signoff-lane-12, 28 checks) and under
+  the release bars in release 1.3 (release-lane-4, 27 checks; lock is not applicable in a clone).
+- The top is **not signed off**: the normal run gives **SIGNOFF OPEN fribourg_ddc** (signoff-top-11). 28 checks
+  pass and constrained fails on exactly its two 'tool:' rows in the top's shift mode, where the command takes
+  one view of the lane per corner for every mode. Under the release bars, which allow nothing open, release
+  1.3's top gave SIGNOFF FAIL on the same rows alone (release-top-3).
+- Flat timing across the hierarchy passes in both modes at SS and FF (flat-11); it stands in for the two rows.
+- Scan shift, idle power, the hand-off read-back and the layout targets pass (scan-11, power-8, handoff-9,
+  layout-checks-16 and 18).
+- No ECO script or metal patch of an older layout is kept outside the flow: each level's layout ends with
+  the same scripted ECO stage (`flow/common/eco.tcl`), which the new top ran as its last stage.
 
-The RTL changed four times after the freeze at d4cdc11, each change named with its cause in the commit: the
+The RTL changed five times after the freeze at d4cdc11, each change named with its cause in the commit: the
 lane's capture and sequencer lost their open values (the equivalence reference's findings, 6824a43), the jitter
 buffer's column now writes the tick's zero before a rejoining word that arrives with it (bench run
-rejoin_on_tick, f5f2b45), and in release 1.3 the baseband stream's credit and pending registers lost theirs
-(9bc140d, `runs/equivalence.rst`) and the lane gained its clock gates (290c849, its power record). Both later
-changes keep the outputs in every cycle: release 1.2's synthesized top is proved equal to the changed RTL
-(equiv-top-1), and the lane's benches pass bit for bit against the unchanged model and cases.
+rejoin_on_tick, f5f2b45), in release 1.3 the baseband stream's credit and pending registers lost theirs
+(9bc140d, `runs/equivalence.rst`) and the lane gained its clock gates (290c849, its power record), and after
+it each lane receiver gained a catch flop in front of its hold-off synchronizer (bench run short_lane_reset,
+9fac833). The two changes of release 1.3 keep the outputs in every cycle: release 1.2's synthesized top is
+proved equal to the changed RTL (equiv-top-1), and the lane's benches pass bit for bit against the unchanged
+model and cases.
 
 | Level | Cells | Standard-cell area | Macros | Core | Utilization | Run |
 |---|---|---|---|---|---|---|
-| ddc_lane | 32,616 synthesized, 35,187 placed | 6,232 um2 | none | 82.9 x 129.6 um, 10,750 um2 | 58.4% | release-lane-4, layout-checks-14 |
-| fribourg_ddc | 15,340 synthesized, 21,024 placed | 3,040 um2 of its own | 8 SRAMs, 8 lanes of 11,213 um2 | 778.0 x 257.0 um | 52.2% | release-top-3, layout-checks-15 |
+| ddc_lane | 32,616 synthesized, 35,187 placed | 6,232 um2 | none | 82.9 x 129.6 um, 10,750 um2 | 58.4% | signoff-lane-12, layout-checks-16 |
+| fribourg_ddc | 15,348 synthesized, 20,842 placed | 3,039 um2 of its own | 8 SRAMs, 8 lanes of 11,213 um2 | 778.0 x 257.0 um | 52.2% | signoff-top-11, layout-checks-18 |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane timing, func and shift, SS TT FF | met at 813.8 ps | setup WNS +17.3 ps (func, SS), hold +9.2 ps (FF); release 1.2: +24.2 ps and +9.1 ps | release-lane-4, release-lane-3 |
-| Top timing, func and shift, SS TT FF | met at 1017.2 ps | setup WNS +39.5 ps (FF), hold +13.2 ps (FF); electrical passes. An estimate: the SRAM has a single typical view, which is read at every corner with its cell delays derated 10% each way | release-top-3 |
-| Flat timing across the hierarchy, func and shift, SS and FF | met | func: setup +17.35 ps (SS), hold +9.37 ps (FF); shift: hold +23.67 ps (SS), +9.37 ps (FF); no endpoint untimed (OpenSTA) | flat-10 |
-| Lane throughput | one word per 40 lane cycles | 39.97 cycles per word | release-lane-4 |
-| Top throughput | one word per 4 core cycles | 4.00 cycles per word | release-top-3 |
-| Lane size | about 27,000 cells (planned after synthesis: 34,500); TAPS 12 to 19 supported | 32,616 cells at TAPS = 12 (34,517 before the gating change) | release-lane-4 |
-| Top's own size | about 12,000 cells (planned after synthesis: 15,400) | 15,340 cells | release-top-3 |
-| Outlines | lane at most 11,214 um2, top at most 202,230 um2 | 85.104 x 131.76 um (11,213 um2), 780.192 x 259.2 um (202,226 um2) | release-lane-4, release-top-3 |
-| Lane utilization | 58% | 58.4% (cells 58.0%, taps 0.5%) | layout-checks-14 |
-| Top utilization and channels | 52%, channels of at most 12 um | 52.2%, 11.66 um | layout-checks-15 |
-| lane_clk insertion and skew | 595 ps from the top pin, skew 100 ps | 593.8 to 596.5 ps mean per lane from the top pin, skew 15.8 ps | layout-checks-15 |
-| SerDes capture schedule | lane_clk mean +305 ps within 20 ps | within 12.1 ps | layout-checks-14 |
-| core_clk insertion and skew | 350 ps, skew 80 ps | mean 355.6 ps, 318.7 to 376.7 ps, skew 58.0 ps | layout-checks-15 |
-| SRAM clock schedule | core_clk mean -80 ps within 20 ps | within 17.2 ps | layout-checks-15 |
-| ring_clk and scan_clk to every lane | balanced | ring_clk 50.2 ps and scan_clk 19.8 ps apart across the lane pins | layout-checks-15 |
-| Hold-buffer area | under 8% (lane), 10% (top) | 1.15%, 1.82% | layout-checks-14, layout-checks-15 |
-| SLVT share | at most 35% of cells | 5.1% (lane), 1.7% (top) | layout-checks-14, layout-checks-15 |
-| Full-load power, sign-off's check at TT on the workload run | lane at most 17.0 mW, 20% under release 1.2's 21.19 mW | lane 14.68 mW (21.19 in release 1.2), top with its eight lanes and SRAMs 188.92 mW (241.05 in release 1.2), an estimate with each SRAM at 5 mW | release-lane-4, release-top-3, release-lane-3, release-top-2 |
-| Idle over full-load power | at most 15% | routed lane 9.6% (1.162 mW over 12.094 mW at SS), routed top with its eight lanes 13.9% (13.446 mW over 96.620 mW at SS, SRAMs apart), on sign-off's netlists and SPEFs; the ratio rose from 7.2% and 10.3% (power-5) as full load fell | power-7 |
-| Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.33%, top 0.97% (an estimate with each SRAM at 5 mW), each bump fed over a 16 um pad on its pair of M9 straps | release-lane-4, release-top-3 |
-| Equivalence | netlists equal to the RTL | sign-off's equivalence passes at both levels; both levels' own proofs run with unknowns free | release-lane-4, release-top-3, equiv-lane-2, equiv-top-1 |
-| Bench mutants | 26 of 30 and 14 of 20 at each level | lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the same by the design lists alone, which bind at a release | release-lane-4, release-top-3 |
-| Bench coverage | 90% of RTL lines and branches at each level | lane 100% and 99.8%, top 97.8% and 96.0% | release-lane-4, release-top-3 |
-| Four-state reset check | no control output unknown after reset | pass at both levels in CI | ci-11 |
-| Scan shift | a pattern through every chain | pass on sign-off's final netlists of the lane, the top and the whole hierarchy: 4 chains, 78,559 scan flops through all eight lanes | scan-10 |
-| Hand-off views | built and read back | GDS, LEF, Liberty in both modes at SS TT FF, netlist and SPEF of both levels, read back: pass; an SDC for each level, mode and corner that sources nothing, read without the sign-off command's helper, same timing as the project's SDC at every endpoint | handoff-8 |
-| Lane views against flat timing | not in the specification; a check of the project's own | the views are optimistic at many lane pins, by up to +515.27 ps in setup and +13.41 ps in hold (func, SS): a miss, listed under open items | view-flat-3 |
+| Lane timing, func and shift, SS TT FF | met at 813.8 ps | setup WNS +17.3 ps (func, SS), hold +9.2 ps (FF); release 1.2: +24.2 ps and +9.1 ps | signoff-lane-12, release-lane-4, release-lane-3 |
+| Top timing, func and shift, SS TT FF | met at 1017.2 ps | setup WNS +65.4 ps (func, FF), hold +12.1 ps (FF); electrical passes; release 1.3: +39.5 ps and +13.2 ps. An estimate: the SRAM has a single typical view, which is read at every corner with its cell delays derated 10% each way | signoff-top-11, release-top-3 |
+| Flat timing across the hierarchy, func and shift, SS and FF | met | func: setup +17.35 ps (SS), hold +9.37 ps (FF); shift: hold +23.60 ps (SS), +9.37 ps (FF); no endpoint untimed (OpenSTA) | flat-11 |
+| Lane throughput | one word per 40 lane cycles | 39.97 cycles per word | signoff-lane-12 |
+| Top throughput | one word per 4 core cycles | 4.00 cycles per word | signoff-top-11 |
+| Lane size | about 27,000 cells (planned after synthesis: 34,500); TAPS 12 to 19 supported | 32,616 cells at TAPS = 12 (34,517 before the gating change) | signoff-lane-12 |
+| Top's own size | about 12,000 cells (planned after synthesis: 15,400) | 15,348 cells (15,340 before the catch flops) | signoff-top-11 |
+| Outlines | lane at most 11,214 um2, top at most 202,230 um2 | 85.104 x 131.76 um (11,213 um2), 780.192 x 259.2 um (202,226 um2) | signoff-lane-12, signoff-top-11 |
+| Lane utilization | 58% | 58.4% (cells 58.0%, taps 0.5%) | layout-checks-16 |
+| Top utilization and channels | 52%, channels of at most 12 um | 52.2%, 11.66 um | layout-checks-18 |
+| lane_clk insertion and skew | 595 ps from the top pin, skew 100 ps | 592.9 to 593.2 ps mean per lane from the top pin, skew 15.8 ps | layout-checks-18 |
+| SerDes capture schedule | lane_clk mean +305 ps within 20 ps | within 12.1 ps | layout-checks-16 |
+| core_clk insertion and skew | 350 ps, skew 80 ps | mean 359.3 ps, 316.0 to 388.8 ps, skew 72.8 ps | layout-checks-18 |
+| SRAM clock schedule | core_clk mean -80 ps within 20 ps | within 17.2 ps (u_sram3 early) | layout-checks-18 |
+| ring_clk and scan_clk to every lane | balanced | ring_clk 55.0 ps and scan_clk 21.7 ps apart across the lane pins | layout-checks-18 |
+| Hold-buffer area | under 8% (lane), 10% (top) | 1.15% (lane), 1.15% (top) | layout-checks-16, layout-checks-18 |
+| SLVT share | at most 35% of cells | 5.1% (lane), 1.7% (top) | layout-checks-16, layout-checks-18 |
+| Full-load power, sign-off's check at TT on the workload run | lane at most 17.0 mW, 20% under release 1.2's 21.19 mW | lane 14.68 mW (21.19 in release 1.2), top with its eight lanes and SRAMs 189.13 mW (188.92 in release 1.3, 241.05 in release 1.2), an estimate with each SRAM at 5 mW | signoff-lane-12, signoff-top-11, release-top-3, release-lane-3, release-top-2 |
+| Idle over full-load power | at most 15% | routed lane 9.6% (1.162 mW over 12.094 mW at SS), routed top with its eight lanes 14.0% (13.531 mW over 96.807 mW at SS, SRAMs apart), on sign-off's netlists and SPEFs; the ratio rose from 7.2% and 10.3% (power-5) as full load fell | power-8 |
+| Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.33%, top 0.96% (an estimate with each SRAM at 5 mW), each bump fed over a 16 um pad on its pair of M9 straps | signoff-lane-12, signoff-top-11 |
+| Equivalence | netlists equal to the RTL | sign-off's equivalence passes at both levels; both levels' own proofs run with unknowns free | signoff-lane-12, signoff-top-11, equiv-lane-2, equiv-top-1 |
+| Bench mutants | 26 of 30 and 14 of 20 at each level | lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the same by the design lists alone, which bind at a release | signoff-lane-12, signoff-top-11 |
+| Bench coverage | 90% of RTL lines and branches at each level | lane 100% and 99.8%, top 97.8% and 96.0%, the same by the design lists alone | signoff-lane-12, signoff-top-11 |
+| Four-state reset check | no control output unknown after reset | pass at both levels in CI | ci-13 |
+| Scan shift | a pattern through every chain | pass on sign-off's final netlists of the lane, the top and the whole hierarchy: 4 chains, 78,559 scan flops through all eight lanes | scan-11 |
+| Hand-off views | built and read back | GDS, LEF, Liberty in both modes at SS TT FF, netlist and SPEF of both levels, read back: pass; an SDC for each level, mode and corner that sources nothing, read without the sign-off command's helper, same timing as the project's SDC at every endpoint | handoff-9 |
+| Lane views against flat timing | not in the specification; a check of the project's own | the views are optimistic at many lane pins, by up to +515.19 ps in setup and +13.34 ps in hold (func, SS): a miss, listed under open items | view-flat-4 |
 
-The runs are recorded in `runs/runs.rst` with their commits; release 1.3's in `runs/release_1_3.rst`,
+The runs are recorded in `runs/runs.rst` with their commits; those of the hold-off change in `runs/hold_off.rst`,
+release 1.3's in `runs/release_1_3.rst`,
 release 1.2's in `runs/release_1_2.rst`, release 1.1's in
 `runs/release_1_1.rst`, release 1.0's in `runs/release_1_0.rst`.
 
@@ -95,27 +103,27 @@ Each stands in `signoff/pending` where it has a key.
 
 - constrained in the top's shift mode (two 'tool:' rows): the command's `[[macro]] lib` takes one Liberty
   view per corner for every mode, and the lane's view is its func view, so the top's shift mode sees the lanes'
-  lane_clk and ring_clk pins without a clock. It was tried again in signoff-top-7, release-top-2, tool-retry-1, signoff-top-8, signoff-top-9 and
-  release-top-3 (sign-off 1.6d) with the same message, and once with the lane's shift views named through the shift mode's variables
-  (probe-tool-1), which the command passes to its Tcl alone. Flat timing in shift mode stands in for it and
-  passes (flat-10). Because of these rows the top fails the release bars, which allow nothing open.
-- view_timing: the lane's Liberty views are optimistic against flat timing (view-flat-3 on release 1.3's
+  lane_clk and ring_clk pins without a clock. It was tried again in signoff-top-7, release-top-2, tool-retry-1, signoff-top-8, signoff-top-9,
+  release-top-3 and signoff-top-11 (sign-off 1.6d) with the same message, and once with the lane's shift views named through the shift
+  mode's variables (probe-tool-1), which the command passes to its Tcl alone. Flat timing in shift mode stands in for it and
+  passes (flat-11). Because of these rows the top fails the release bars, which allow nothing open.
+- view_timing: the lane's Liberty views are optimistic against flat timing (view-flat-4 on the current
   layouts, `runs/view_timing.rst`): by up to 515 ps (func) and 585 ps (shift) at SS where the top bounds a path
   into the lane without clock latency, since the view's setup arc already credits the lane's clock latency, and
   by up to 13 ps elsewhere, because the views leave out the transition of the held clock mux inputs. Those pins
-  rest on flat timing, which passes (flat-10); the integration notes tell the chip team to time them flat. The
+  rest on flat timing, which passes (flat-11); the integration notes tell the chip team to time them flat. The
   views themselves have not been changed.
 - Known weaknesses:
   - Surviving mutants: lane 112 (control; `idle_mode & take` in the sequencer's carrier drain, a draw of the
     changed lane RTL that no run sees, for a reason not yet found; the benches are locked) and top 7 and 10 (all), which `runs/benches.rst` argues
     equivalent or power-only; no proof was completed for them.
   - The changed top RTL (9bc140d) moved synthesis's latest path to `bb_ready` and the read mux's output
-    register (6 ps estimated, 52 ps in release 1.2's netlist); laid out, that path has +54.4 ps of setup
-    slack at SS, and the top's worst is +39.5 ps at FF on a lane_data input (release-top-3).
+    register (6 ps estimated, 52 ps in release 1.2's netlist); laid out in release 1.3, that path had +54.4 ps
+    of setup slack at SS. The current top's worst setup is +65.4 ps at FF on a lane_data input (signoff-top-11).
   - The two benches share about 125 lines of ring-controller code, and the scan shift test is two-state with
     no delays; shift timing rests on sign-off and flat timing.
-  - Two runs stand under `[[extra_bench]]` since the design lists hold twelve runs each: the lane's
-    `scan_capture` and the top's `rejoin_on_tick`. They count for coverage and mutants, not for the bench check,
+  - Three runs stand under `[[extra_bench]]` since the design lists hold twelve runs each: the lane's
+    `scan_capture` and the top's `rejoin_on_tick` and `short_lane_reset`. They count for coverage and mutants, not for the bench check,
     gate-level simulation or a release, so under release 1.2's release bars lane mutant 8 survived (release-lane-3); release 1.3's lane catches 30
     of 30 by its design list alone (release-lane-4).
     `scan_capture` can't join the list, whose runs are also simulated on the scan-inserted netlists.
@@ -124,8 +132,15 @@ Each stands in `signoff/pending` where it has a key.
     that moves such a buffer's load builds its own buffer since 9dcccca (handoff-bad-4, `runs/handoff.rst`).
   - Flat timing counts the top's port budgets from the top's own flops and reads the kit's clock gates without
     their arc condition (`runs/flat_timing.rst`); both are the project's own reading.
-  - The top's trunk leaves about 6 ps between the earliest register and 310 ps, and its SRAM aim of 12 ps is a
-    correction measured on one trial (design review, core_clk trunk).
+  - The top's core_clk registers span 316.0 to 388.8 ps against the window of 310 to 390 ps, 1.2 ps inside its
+    late end (layout-checks-18). The SRAM aim of 18 ps is the mean shift measured on one layout (top-route-6),
+    and every allowed padding buffer adds about 26 ps at an SRAM gate, so u_sram3 and u_sram5 have no stage
+    and stay 17.2 and 14.8 ps early against the 20 ps tolerance (`runs/hold_off.rst`).
+  - `short_lane_reset` tries four pulse positions against core_clk, none nearer to an edge than 20 ps, and
+    ends every pulse at the same point of the lane's word.
+  - The top bench's `core_reset` run stops in the four-state simulator with an unknown `bb_data`, because the
+    first reads after a core reset reach SRAM entries never written, which the run accepts with any value but
+    its unknown check does not. Sign-off runs the bench in two states, where it passes.
   - The hand-off's SDCs name the register that the sign-off command's helper chose for each port budget at
     each corner, so they hold for one layout and are written again with it; they carry no comments. The kit
     has one set of extraction rules, so the SPEFs of the three corners are one extraction (OpenRCX, as

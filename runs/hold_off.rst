@@ -50,8 +50,9 @@ and that a later frame that only compares sets no DRIFT, UNDERFLOW or OVERFLOW. 
 
 Each pulse alone fails the same way on the old RTL, at tick 149 in lanes 0, 4, 5 and 7. The run
 tries four positions against core_clk, none nearer to an edge than 20 ps, and ends every pulse at
-the same point of the lane's word. In sign-off's bench check the run passes with the others
-(``signoff-top-11``).
+the same point of the lane's word. Sign-off runs it on the RTL with the extra runs of its mutant
+check, where it ends in BENCH PASS (``signoff-top-11``, ``ci-13``); its bench check runs the
+design list's twelve runs.
 
 The other thirteen runs pass in both simulators, except that ``core_reset`` stops in the
 four-state simulator with an unknown ``bb_data`` at 6557.5 ns, at HEAD's RTL and bench before this
@@ -147,8 +148,8 @@ The lane took about 11 minutes and the top 62. The top's run renewed its rows of
 ``runs/signoff.csv`` (``--record``), so its record check was not compared; the lane's compared
 21 of 21 items. In the top, constrained is short of exactly its two 'tool:' rows in shift mode,
 with the messages of every run since sign-off 1.6d. ``signoff-top-11`` is the first top run with
-the new bench run, which passes in the bench check (25 of 25 items), and with the catch flop's
-crossing entry (13 of 13 items).
+the new bench run, which ends in BENCH PASS among the mutant check's runs on the RTL, and with
+the catch flop's crossing entry (13 of 13 items).
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +246,11 @@ On the same build, with sign-off's netlists and SPEFs (``signoff-lane-12``, and 
 The idle ratio of the top rose from 13.9% to 14.0% against the limit of 15%. The ``power-8``
 top run was started twice: the first stopped at once, when it and the scan check rebuilt the
 simulation models' stamp at the same moment.
+
+CI
+==
+
+A rehearsal of ``.ci/run`` on a fresh clone of 34da6f7, with an empty HOME and only PATH set,
+printed "5 passed, 0 failed" in 13.0 minutes (``ci-13``). Its mutant check ran
+``short_lane_reset`` on the RTL with BENCH PASS, and its four-state reset check passed at both
+levels with the catch flops.

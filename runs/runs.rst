@@ -1283,6 +1283,15 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - the routed top drawn again from top-route-7; the lane's picture and option record byte for byte the committed ones
+   * - ``ci-13``
+     - 34da6f7, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 13.0 minutes; the top's early run open on its two shift 'tool:' rows alone
 
 Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, 1e99307, f63cbb1 and
 73d0daa, named in the rows above and in the run records, belonged to a development history

@@ -55,19 +55,20 @@ check, where it ends in BENCH PASS (``signoff-top-11``, ``ci-13``); its bench ch
 design list's twelve runs.
 
 The other thirteen runs pass in both simulators, except that ``core_reset`` stops in the
-four-state simulator with an unknown ``bb_data`` at 6557.5 ns, at HEAD's RTL and bench before this
-change as well. The first reads after a core reset reach SRAM entries that were never written,
-which the bench accepts with any value (its region of any kind), while its unknown check does
-not. Sign-off runs the bench in two states, where the run passes. This is a weakness of the bench
-in four states, not of the design, and it is listed in the README.
+four-state simulator with an unknown ``bb_data`` at 6557.5 ns, at 89b791f's RTL and bench as
+well. The first reads after a core reset reach SRAM entries that were never written, which the
+bench accepts with any value (its region of any kind), while its unknown check does not: with a
+scratch copy of the SRAM model whose memory starts at zero, not committed, the run passes in four
+states too. Sign-off runs the bench in two states, where the run passes. This is a weakness of
+the bench in four states, and it is listed in the README.
 
 New layout of the top
 =====================
 
 The top's RTL changed, so the top was laid out again from synthesis on the unchanged lane
 (``top-route-6``, at the tree of 9fac833). The lane's layout on this machine equals release 1.3's
-byte for byte (``lane-route-6``), and its whole sign-off passes (``signoff-lane-11`` and
-``signoff-lane-12``).
+byte for byte (``lane-route-6``: its final DEF has the checksum that the committed picture's option
+record gives), and its whole sign-off passes (``signoff-lane-11`` and ``signoff-lane-12``).
 
 ``top-route-6`` met timing and every layout target but one. Sign-off's crossings, slack and
 electrical checks passed on it (``top-check-1``: setup +65.4 ps at func FF, hold +12.0 ps), but
@@ -80,7 +81,8 @@ the SRAM clock schedule failed in ``layout-checks-17``:
 
 u_sram1 came 20.5 ps early, u_sram3 17.4 ps and u_sram5 14.0 ps. At the tree stage the three odd
 SRAMs had no padding stage: they stood 7.5 ps under the aim, and one stage of
-``BUFx4_ASAP7_75t_L`` at their gates adds more than 27 ps. Against the tree stage's estimate,
+``BUFx4_ASAP7_75t_L`` at their gates adds more than 27 ps (a tree stage with the aim at 18 ps and
+that cell alone still left them without one). Against the tree stage's estimate,
 routing then moved the eight pins 13 to 25 ps earlier relative to the registers' mean, 18.5 ps
 on average, where the aim allowed for 12.
 
@@ -124,8 +126,9 @@ group, and its layout stayed the same. The new tree (``top-route-7``) passes the
      - 280.0
      - 17.2 (pass)
 
-The catch flop of each receiver stands in the row of its synchronizer, and no ECO or metal
-change beyond the top's scripted ECO stage was needed. That stage put five hold buffers in front
+The catch flop of each receiver stands within 0.5 um across and 0.81 um up or down of its
+synchronizer's second stage, and no ECO or metal change beyond the top's scripted ECO stage was
+needed. That stage put five hold buffers in front
 of lane 0's scan inputs in ``top-route-7`` (seven in ``top-route-6``).
 
 Sign-off

@@ -256,4 +256,5 @@ CI
 A rehearsal of ``.ci/run`` on a fresh clone of 34da6f7, with an empty HOME and only PATH set,
 printed "5 passed, 0 failed" in 13.0 minutes (``ci-13``). Its mutant check ran
 ``short_lane_reset`` on the RTL with BENCH PASS, and its four-state reset check passed at both
-levels with the catch flops.
+levels with the catch flops. A second rehearsal at 55d38f0, whose changes are records and the
+pending rows' wording, gave the same in 12.5 minutes (``ci-14``).

@@ -1292,6 +1292,15 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - 5 passed, 0 failed in 13.0 minutes; the top's early run open on its two shift 'tool:' rows alone
+   * - ``ci-14``
+     - 55d38f0, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 12.5 minutes
 
 Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, 1e99307, f63cbb1 and
 73d0daa, named in the rows above and in the run records, belonged to a development history

@@ -656,8 +656,9 @@ from the testbench's idle and workload runs.
 Scan
 ====
 
-Every flop except the first stage of each synchronizer and the reset
-synchronizers becomes a scan flop after synthesis. The RTL declares the scan
+Every flop except the first stage of each synchronizer, the reset
+synchronizers and the hold-off catch flops becomes a scan flop after
+synthesis. The RTL declares the scan
 ports. The lane ties its ``scan_out`` to 0, the top passes lane 7's chains to
 its ``scan_out``, and the chains are stitched in layout (the top's own segment
 between lane 7 and ``scan_out``). In test mode every clock of both levels comes

@@ -14,8 +14,8 @@ gds = "$build/fribourg_ddc/final/final.gds"
 # CORNERS AND MODES
 # The lane's timing model is written for one mode, so each mode of the top reads the lane's
 # view of the same mode. Liberty of a macro is given by corner name, so the shift mode is timed
-# at the kit's other names of the same corners: WC loads the SS libraries and BC the FF ones,
-# with the same extraction rules, and each takes the lane's shift view.
+# at the kit's other names of the same corners: WC loads the SS libraries, TC the TT ones and
+# BC the FF ones, with the same extraction rules, and each takes the lane's shift view.
 [[corner]]
 name = "SS"
 
@@ -29,17 +29,20 @@ name = "FF"
 name = "WC"
 
 [[corner]]
+name = "TC"
+
+[[corner]]
 name = "BC"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/fribourg_ddc.func.sdc"]
-corners = ["SS", "FF"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fribourg_ddc.shift.sdc"]
-corners = ["WC", "BC"]
+corners = ["WC", "TC", "BC"]
 
 # CROSSINGS
 [[crossing]]
@@ -117,7 +120,7 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "ddc_lane"
 lef = "$build/ddc_lane/views/ddc_lane.lef"
 gds = "$build/ddc_lane/final/final.gds"
-lib = { SS = "$build/ddc_lane/views/ddc_lane_SS.lib", TT = "$build/ddc_lane/views/ddc_lane_TT.lib", FF = "$build/ddc_lane/views/ddc_lane_FF.lib", WC = "$build/ddc_lane/views/ddc_lane_shift_SS.lib", BC = "$build/ddc_lane/views/ddc_lane_shift_FF.lib" }
+lib = { SS = "$build/ddc_lane/views/ddc_lane_SS.lib", TT = "$build/ddc_lane/views/ddc_lane_TT.lib", FF = "$build/ddc_lane/views/ddc_lane_FF.lib", WC = "$build/ddc_lane/views/ddc_lane_shift_SS.lib", TC = "$build/ddc_lane/views/ddc_lane_shift_TT.lib", BC = "$build/ddc_lane/views/ddc_lane_shift_FF.lib" }
 
 # While shifting, the tester strobes the functional outputs on scan_clk with the budget of the
 # chain ports. The functional inputs are asynchronous in that mode.

@@ -703,12 +703,12 @@ signoff: final-lane final-top
 	$(SIGNOFF) run signoff/ddc_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/ddc_lane
 	$(SIGNOFF) run signoff/fribourg_ddc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/fribourg_ddc
 
-# The release bars allow nothing open. The top still has pending rows, so its release run is made
-# for the list it gives, and its failure does not stop make.
+# The release bars allow nothing open. The top's levels check reads the lane's normal run, so
+# make signoff comes first.
 .PHONY: signoff-release
 signoff-release: final-lane final-top
 	$(SIGNOFF) run signoff/ddc_lane.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff/ddc_lane.release
-	-$(SIGNOFF) run signoff/fribourg_ddc.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff/fribourg_ddc.release
+	$(SIGNOFF) run signoff/fribourg_ddc.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff/fribourg_ddc.release
 
 # PICTURES
 # The placed lane with each cell coloured by its unit, in the order of LANE_UNITS.

@@ -18,10 +18,12 @@ layout on the unchanged lane (commit 8964031, ``runs/hold_off.rst``). Its runs
 are the normal runs ``signoff-lane-12`` and ``signoff-top-11`` and the checks
 of the project's own on the same build (``flat-11``, ``scan-11``,
 ``power-8``, ``layout-checks-16`` and ``-18``, ``handoff-9``,
-``view-flat-4``). The lane's layout is release 1.3's byte for byte, so its
-release run ``release-lane-4`` stands. A row that names an older run gives a
-figure that was not measured again, and says from which release it comes. The
-state of sign-off comes first, because the top is not signed off.
+``view-flat-4``). The top's sign-off was then run again on the same build,
+with its shift mode timed on the lane's shift views (``signoff-top-13`` and,
+under the release bars, ``release-top-4``; ``runs/shift_views.rst``). The
+lane's layout is release 1.3's byte for byte, so its release run
+``release-lane-4`` stands. A row that names an older run gives a figure that
+was not measured again, and says from which release it comes.
 
 What changed for the chip team after release 1.3:
 
@@ -30,6 +32,11 @@ What changed for the chip team after release 1.3:
   holds the lane off like a longer one (Resets). It is not a scan flop. The
   top's layout, netlist, SPEFs and hand-off SDCs are new; the lane's views are
   unchanged.
+- The top's sign-off times its shift mode with the lane's shift views, at the
+  kit's corners WC, TC and BC (the SS, TT and FF libraries), and its func mode
+  with the func views at SS, TT and FF. Before, both modes read the func views,
+  and the shift mode's lane clock pins had no clock there. The top is signed
+  off.
 
 What changed for the chip team in release 1.3:
 
@@ -56,11 +63,9 @@ What changed for the chip team in release 1.3:
        under the release bars (27 checks, lock not applicable in a clone)
      - ``signoff-lane-12``, ``release-lane-4``
    * - ``fribourg_ddc``
-     - SIGNOFF OPEN in the normal run: 28 checks pass, constrained fails on
-       exactly its two 'tool:' rows (a fault of the command in the top's shift
-       mode). The release bars do not allow them, and release 1.3's top gave
-       SIGNOFF FAIL on the same rows alone
-     - ``signoff-top-11``, ``release-top-3``
+     - SIGNOFF PASS in the normal run (29 checks) and, on the same layout,
+       under the release bars (30 checks)
+     - ``signoff-top-13``, ``release-top-4``
    * - Both levels timed as one design
      - flat timing PASS in func and shift mode at SS and FF (func setup
        +17.35 ps at SS, hold +9.37 ps at FF; shift hold +23.60 ps at SS,
@@ -816,7 +821,9 @@ Known limits
 
 Every row of ``signoff/pending``. Release 1.0's own row for flat shift
 timing (``flat-4``: lane 0's scan inputs -5.88 ps at FF) is gone: release 1.1
-holds them at +13.62 ps at FF (``flat-6``).
+holds them at +13.62 ps at FF (``flat-6``). The four rows of the top's shift
+mode in constrained, for the early and the whole runs, are gone since the
+shift mode reads the lane's shift views (``signoff-top-13``).
 
 .. list-table::
    :header-rows: 1
@@ -825,27 +832,6 @@ holds them at +13.62 ps at FF (``flat-6``).
    * - Key
      - Kind
      - Figure, and the check that stands in
-   * - ``early/fribourg_ddc:constrained:clock/shift``
-     - tool
-     - Sign-off takes one Liberty view per corner for a macro in every mode,
-       and the lane's is its func view, so the top's shift mode sees the
-       lanes' 16 lane_clk and ring_clk pins without a clock. Flat shift-mode
-       timing stands in and passes (``flat-11``).
-   * - ``early/fribourg_ddc:constrained:input_delay/shift``
-     - tool
-     - Same cause, ``lane_clk_0`` to ``lane_clk_7`` and ``ring_clk`` count as
-       data inputs of the lanes (9 inputs). Flat shift-mode timing stands in.
-   * - ``fribourg_ddc:constrained:clock/shift``
-     - tool
-     - The same fault in the whole runs (``signoff-top-7`` to ``-9`` and
-       ``-11``, ``release-top-1`` to ``-3``, sign-off 1.6d) and in ``tool-retry-1``,
-       the check run alone on release 1.2's layouts. Naming the lane's shift
-       views through the shift mode's variables does not reach the command's
-       macro views (``probe-tool-1``). Flat shift-mode timing stands in and
-       passes (``flat-11``).
-   * - ``fribourg_ddc:constrained:input_delay/shift``
-     - tool
-     - The same fault in the whole runs. Flat shift-mode timing stands in.
    * - ``view_timing``
      - miss
      - The lane's Liberty views are optimistic against flat timing at lane

@@ -1301,6 +1301,69 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - 5 passed, 0 failed in 12.5 minutes
+   * - ``probe-tool-2``
+     - 1ad6d10, the top's configuration with ``$SIGNOFF_MODE`` in the lane's lib paths (not committed)
+     - early sign-off of the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no Liberty found for the lane: the command reads the path as written (``shift_views.rst``)
+   * - ``probe-tool-3``
+     - 1ad6d10 with d0de44a's configuration: func at SS and FF, shift at WC and BC with the lane's shift views
+     - early sign-off of the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - constrained 19 of 19, where the shift mode's two items had failed in every run before
+   * - ``signoff-top-12``
+     - d0de44a on the build of 8964031
+     - sign-off, whole run, stopped after 33 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - corners failed: TT in no mode; slack 28 items against 42 before
+   * - ``probe-tool-4``
+     - c559979: func at SS, TT and FF, shift at WC, TC and BC
+     - early sign-off of the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - constrained 19 of 19
+   * - ``signoff-top-13``
+     - c559979 on the build of 8964031
+     - sign-off, whole run, ``--record``
+     - +65.4 (FF)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS fribourg_ddc, 29 passed; constrained 19 of 19; 18,575 timed endpoints; IR 0.96%, power_mw=189.13; record written; 64 minutes
+   * - ``release-top-4``
+     - c559979 on the build of 8964031
+     - sign-off under the release bars
+     - +65.4 (FF)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS fribourg_ddc, 30 passed; record 21 of 21; mutants 28 of 30 and 20 of 20 by the design list alone; 55 minutes
+   * - ``ci-15``
+     - d0de44a, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 13.1 minutes; the top's early run passes constrained, 19 of 19
 
 Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, 1e99307, f63cbb1 and
 73d0daa, named in the rows above and in the run records, belonged to a development history
@@ -1315,4 +1378,4 @@ Records: ``taps.rst``, ``lane_placement.rst``, ``equivalence.rst``,
 ``coverage.rst``, ``lane_layout.rst``, ``top_clock_tree.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``power_ratio.rst``, ``signoff_top.rst``, ``eco.rst``,
 ``handoff.rst``, ``power_recovery.rst``, ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``view_timing.rst``,
-``hold_off.rst``.
+``hold_off.rst``, ``shift_views.rst``.

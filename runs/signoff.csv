@@ -26,7 +26,7 @@ fribourg_ddc,bench_load_to_ns,7804.4
 fribourg_ddc,cell_area_um2,3039.29
 fribourg_ddc,core_area_um2,199985
 fribourg_ddc,die_area_um2,202226
-fribourg_ddc,excepted_endpoints,8481
+fribourg_ddc,excepted_endpoints,8489
 fribourg_ddc,exceptions,27
 fribourg_ddc,hold_slack_ns,0.01205
 fribourg_ddc,max_delays_ns,7.3448
@@ -35,5 +35,5 @@ fribourg_ddc,period_ns,0.8138
 fribourg_ddc,power_mw,189.134
 fribourg_ddc,setup_slack_ns,0.065361
 fribourg_ddc,synth_cells,15348
-fribourg_ddc,timed_endpoints,18460
+fribourg_ddc,timed_endpoints,18575
 fribourg_ddc,wire_length_um,368585

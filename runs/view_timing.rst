@@ -436,8 +436,8 @@ Not compared
 - Transition, capacitance and fanout at the lane pins, power and the view's area were not
   compared.
 - In shift mode the top is timed here with the lane's shift view, as its ECO stage does.
-  Sign-off itself reads the func view in every mode (the two 'tool:' rows of the
-  pending list), so this comparison is not sign-off's own reading of the top in shift mode.
+  Up to ``signoff-top-11`` sign-off read the func view in both modes; from ``signoff-top-13``
+  it reads the shift view in shift mode too (``shift_views.rst``).
 - The kit has one set of extraction rules, so the three corners share one SPEF per level.
 - The causes were read from the paths that the target writes (``paths.txt`` of each
   session, the worst path of each clock through each group of pins) and from trial sessions

@@ -20,11 +20,12 @@ The current release is 1.3, commit df43b52 (`runs/release_1_3.rst`). Since then 
 a lane reset pulse shorter than a core_clk period (9fac833, `runs/hold_off.rst`), and the top was laid out
 again on the unchanged lane, with its SRAM clock pins aimed anew (8964031). On this machine, with build/ empty
 at the start, both levels were built at 8964031 and signed off whole in the normal run (signoff-lane-12,
-signoff-top-11), followed by the hand-off and the checks of the project's own on the same build. Every figure
-below comes from those runs unless its row names another. The lane's layout is release 1.3's byte for byte,
-so its release run (release-lane-4) still stands; the new top has not been run under the release bars, which
-it can't pass while its two 'tool:' rows are open. Release 1.2 is commit 63130dd (`runs/release_1_2.rst`) and
-stays buildable from its commit.
+signoff-top-11), followed by the hand-off and the checks of the project's own on the same build. The top's
+sign-off configuration then gave its shift mode the lane's shift views (c559979, `runs/shift_views.rst`), and
+the top was signed off again on the same build (signoff-top-13, then release-top-4 under the release bars).
+Every figure below comes from those runs unless its row names another. The lane's layout is release 1.3's
+byte for byte, so its release run (release-lane-4) still stands. Release 1.2 is commit 63130dd
+(`runs/release_1_2.rst`) and stays buildable from its commit.
 
 Release 1.3 changes the lane's RTL to save power: its once-per-input registers now sit behind clock gates,
 and the CIC's comb delays are a ring of ten gated entries (290c849, `runs/power_recovery.rst`, plan section
@@ -35,11 +36,13 @@ with flat timing (`runs/view_timing.rst`); it fails, and the miss is listed belo
 
 - The lane is signed off: **SIGNOFF PASS ddc_lane** in the normal run (signoff-lane-12, 28 checks) and under
   the release bars in release 1.3 (release-lane-4, 27 checks; lock is not applicable in a clone).
-- The top is **not signed off**: the normal run gives **SIGNOFF OPEN fribourg_ddc** (signoff-top-11). 28 checks
-  pass and constrained fails on exactly its two 'tool:' rows in the top's shift mode, where the command takes
-  one view of the lane per corner for every mode. Under the release bars, which allow nothing open, release
-  1.3's top gave SIGNOFF FAIL on the same rows alone (release-top-3).
-- Flat timing across the hierarchy passes in both modes at SS and FF (flat-11); it stands in for the two rows.
+- The top is signed off: **SIGNOFF PASS fribourg_ddc** in the normal run (signoff-top-13, 29 checks) and
+  under the release bars on the same build (release-top-4, 30 checks, record 21 of 21). Its shift mode is
+  timed at the kit's corners WC, TC and BC (the SS, TT and FF libraries) with the lane's shift views, and its
+  func mode at SS, TT and FF with the func views. Up to signoff-top-11 both modes read the func views, and
+  constrained stood open on two rows of the pending list in shift mode, which blamed the command; the cause
+  was the configuration (`runs/shift_views.rst`).
+- Flat timing across the hierarchy passes in both modes at SS and FF (flat-11).
 - Scan shift, idle power, the hand-off read-back and the layout targets pass (scan-11, power-8, handoff-9,
   layout-checks-16 and 18).
 - No ECO script or metal patch of an older layout is kept outside the flow: each level's layout ends with
@@ -58,20 +61,20 @@ model and cases.
 | Level | Cells | Standard-cell area | Macros | Core | Utilization | Run |
 |---|---|---|---|---|---|---|
 | ddc_lane | 32,616 synthesized, 35,187 placed | 6,232 um2 | none | 82.9 x 129.6 um, 10,750 um2 | 58.4% | signoff-lane-12, layout-checks-16 |
-| fribourg_ddc | 15,348 synthesized, 20,842 placed | 3,039 um2 of its own | 8 SRAMs, 8 lanes of 11,213 um2 | 778.0 x 257.0 um | 52.2% | signoff-top-11, layout-checks-18 |
+| fribourg_ddc | 15,348 synthesized, 20,842 placed | 3,039 um2 of its own | 8 SRAMs, 8 lanes of 11,213 um2 | 778.0 x 257.0 um | 52.2% | signoff-top-13, layout-checks-18 |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane timing, func and shift, SS TT FF | met at 813.8 ps | setup WNS +17.3 ps (func, SS), hold +9.2 ps (FF); release 1.2: +24.2 ps and +9.1 ps | signoff-lane-12, release-lane-4, release-lane-3 |
-| Top timing, func and shift, SS TT FF | met at 1017.2 ps | setup WNS +65.4 ps (func, FF), hold +12.1 ps (FF); electrical passes; release 1.3: +39.5 ps and +13.2 ps. An estimate: the SRAM has a single typical view, which is read at every corner with its cell delays derated 10% each way | signoff-top-11, release-top-3 |
+| Top timing, func and shift, SS TT FF | met at 1017.2 ps | setup WNS +65.4 ps (func, FF), hold +12.1 ps (func at FF, shift at BC), shift timed with the lane's shift views; electrical passes; the same under the release bars (release-top-4); release 1.3: +39.5 ps and +13.2 ps. An estimate: the SRAM has a single typical view, which is read at every corner with its cell delays derated 10% each way | signoff-top-13, release-top-4, release-top-3 |
 | Flat timing across the hierarchy, func and shift, SS and FF | met | func: setup +17.35 ps (SS), hold +9.37 ps (FF); shift: hold +23.60 ps (SS), +9.37 ps (FF); no endpoint untimed (OpenSTA) | flat-11 |
 | Lane throughput | one word per 40 lane cycles | 39.97 cycles per word | signoff-lane-12 |
-| Top throughput | one word per 4 core cycles | 4.00 cycles per word | signoff-top-11 |
+| Top throughput | one word per 4 core cycles | 4.00 cycles per word | signoff-top-13 |
 | Lane size | about 27,000 cells (planned after synthesis: 34,500); TAPS 12 to 19 supported | 32,616 cells at TAPS = 12 (34,517 before the gating change) | signoff-lane-12 |
-| Top's own size | about 12,000 cells (planned after synthesis: 15,400) | 15,348 cells (15,340 before the catch flops) | signoff-top-11 |
-| Outlines | lane at most 11,214 um2, top at most 202,230 um2 | 85.104 x 131.76 um (11,213 um2), 780.192 x 259.2 um (202,226 um2) | signoff-lane-12, signoff-top-11 |
+| Top's own size | about 12,000 cells (planned after synthesis: 15,400) | 15,348 cells (15,340 before the catch flops) | signoff-top-13 |
+| Outlines | lane at most 11,214 um2, top at most 202,230 um2 | 85.104 x 131.76 um (11,213 um2), 780.192 x 259.2 um (202,226 um2) | signoff-lane-12, signoff-top-13 |
 | Lane utilization | 58% | 58.4% (cells 58.0%, taps 0.5%) | layout-checks-16 |
 | Top utilization and channels | 52%, channels of at most 12 um | 52.2%, 11.66 um | layout-checks-18 |
 | lane_clk insertion and skew | 595 ps from the top pin, skew 100 ps | 592.9 to 593.2 ps mean per lane from the top pin, skew 15.8 ps | layout-checks-18 |
@@ -81,12 +84,12 @@ model and cases.
 | ring_clk and scan_clk to every lane | balanced | ring_clk 55.0 ps and scan_clk 21.7 ps apart across the lane pins | layout-checks-18 |
 | Hold-buffer area | under 8% (lane), 10% (top) | 1.15% (lane), 1.15% (top) | layout-checks-16, layout-checks-18 |
 | SLVT share | at most 35% of cells | 5.1% (lane), 1.7% (top) | layout-checks-16, layout-checks-18 |
-| Full-load power, sign-off's check at TT on the workload run | lane at most 17.0 mW, 20% under release 1.2's 21.19 mW | lane 14.68 mW (21.19 in release 1.2), top with its eight lanes and SRAMs 189.13 mW (188.92 in release 1.3, 241.05 in release 1.2), an estimate with each SRAM at 5 mW | signoff-lane-12, signoff-top-11, release-top-3, release-lane-3, release-top-2 |
+| Full-load power, sign-off's check at TT on the workload run | lane at most 17.0 mW, 20% under release 1.2's 21.19 mW | lane 14.68 mW (21.19 in release 1.2), top with its eight lanes and SRAMs 189.13 mW (188.92 in release 1.3, 241.05 in release 1.2), an estimate with each SRAM at 5 mW | signoff-lane-12, signoff-top-13, release-top-3, release-lane-3, release-top-2 |
 | Idle over full-load power | at most 15% | routed lane 9.6% (1.162 mW over 12.094 mW at SS), routed top with its eight lanes 14.0% (13.531 mW over 96.807 mW at SS, SRAMs apart), on sign-off's netlists and SPEFs; the ratio rose from 7.2% and 10.3% (power-5) as full load fell | power-8 |
-| Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.33%, top 0.96% (an estimate with each SRAM at 5 mW), each bump fed over a 16 um pad on its pair of M9 straps | signoff-lane-12, signoff-top-11 |
-| Equivalence | netlists equal to the RTL | sign-off's equivalence passes at both levels; both levels' own proofs run with unknowns free | signoff-lane-12, signoff-top-11, equiv-lane-2, equiv-top-1 |
-| Bench mutants | 26 of 30 and 14 of 20 at each level | lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the same by the design lists alone, which bind at a release | signoff-lane-12, signoff-top-11 |
-| Bench coverage | 90% of RTL lines and branches at each level | lane 100% and 99.8%, top 97.8% and 96.0%, the same by the design lists alone | signoff-lane-12, signoff-top-11 |
+| Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.33%, top 0.96% (an estimate with each SRAM at 5 mW), each bump fed over a 16 um pad on its pair of M9 straps | signoff-lane-12, signoff-top-13 |
+| Equivalence | netlists equal to the RTL | sign-off's equivalence passes at both levels; both levels' own proofs run with unknowns free | signoff-lane-12, signoff-top-13, equiv-lane-2, equiv-top-1 |
+| Bench mutants | 26 of 30 and 14 of 20 at each level | lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the same by the design lists alone, which bind at a release | signoff-lane-12, signoff-top-13 |
+| Bench coverage | 90% of RTL lines and branches at each level | lane 100% and 99.8%, top 97.8% and 96.0%, the same by the design lists alone | signoff-lane-12, signoff-top-13 |
 | Four-state reset check | no control output unknown after reset | pass at both levels in CI | ci-13 |
 | Scan shift | a pattern through every chain | pass on sign-off's final netlists of the lane, the top and the whole hierarchy: 4 chains, 78,559 scan flops through all eight lanes | scan-11 |
 | Hand-off views | built and read back | GDS, LEF, Liberty in both modes at SS TT FF, netlist and SPEF of both levels, read back: pass; an SDC for each level, mode and corner that sources nothing, read without the sign-off command's helper, same timing as the project's SDC at every endpoint | handoff-9 |
@@ -101,12 +104,6 @@ release 1.2's in `runs/release_1_2.rst`, release 1.1's in
 
 Each stands in `signoff/pending` where it has a key.
 
-- constrained in the top's shift mode (two 'tool:' rows): the command's `[[macro]] lib` takes one Liberty
-  view per corner for every mode, and the lane's view is its func view, so the top's shift mode sees the lanes'
-  lane_clk and ring_clk pins without a clock. It was tried again in signoff-top-7, release-top-2, tool-retry-1, signoff-top-8, signoff-top-9,
-  release-top-3 and signoff-top-11 (sign-off 1.6d) with the same message, and once with the lane's shift views named through the shift
-  mode's variables (probe-tool-1), which the command passes to its Tcl alone. Flat timing in shift mode stands in for it and
-  passes (flat-11). Because of these rows the top fails the release bars, which allow nothing open.
 - view_timing: the lane's Liberty views are optimistic against flat timing (view-flat-4 on the current
   layouts, `runs/view_timing.rst`): by up to 515 ps (func) and 585 ps (shift) at SS where the top bounds a path
   into the lane without clock latency, since the view's setup arc already credits the lane's clock latency, and
@@ -156,7 +153,7 @@ Each stands in `signoff/pending` where it has a key.
     make final-top     # both levels from synthesis to routed GDS, the top through its ECO stage
                        # (final-lane for the lane alone; about 8 minutes at THREADS=8)
     make signoff       # both final layouts, then the whole sign-off of both levels, lane first (outside CI)
-    make signoff-release   # both levels under the release bars
+    make signoff-release   # both levels under the release bars, lane first
     make flat-timing   # both levels timed as one design in OpenSTA, each mode at SS and FF, after sign-off
     make view-vs-flat  # the lane's views against flat timing at every lane pin, SS TT FF (view-vs-flat-bad: its bad case)
     make check-layout LEVEL=ddc_lane SPEF=build/signoff/ddc_lane/parasitics/SS.spef

@@ -686,6 +686,7 @@ module fribourg_ddc_tb;
   localparam int KIND_BOTH = 4;     // the word by the lane's c or by the region's c, or zero
   localparam int KIND_OLD = 5;      // the word by the region's c
   localparam int KIND_SWITCH = 6;   // the word by the lane's c or by the region's c
+  localparam int KIND_HELD = 7;     // a word of the lane, whose index the run checks
 
   typedef struct {
     int     lane;
@@ -712,6 +713,7 @@ module fribourg_ddc_tb;
   bit           c_bounded = 1'b1;
   longint       frame_lane_edge [LANES];
   bit           c_disagree = 1'b0;
+  longint       held_index [LANES];
   region_t      regions[$];
   int           word_rule[int];
   longint       position = 0;
@@ -870,6 +872,12 @@ module fribourg_ddc_tb;
             if (!word_fits(lane, tick, value, regions[i].c))
               fail($sformatf("lane %0d tick %0d read %032h, expected %s", lane, tick, value,
                              word_text(lane, tick, regions[i].c)));
+          KIND_HELD:
+            if (value === '0 || $isunknown(value))
+              fail($sformatf("lane %0d tick %0d read %032h, expected the word that the lane held", lane, tick,
+                             value));
+            else
+              held_index[lane] = find_word(lane, value, 0);
           default: ;
         endcase
         return;
@@ -1931,13 +1939,24 @@ module fribourg_ddc_tb;
   // A core reset alone, held for three word periods: nothing leaves while it is held, and bb_frame and bb_ready
   // are ignored. Every lane keeps its word and drops the later ones (DROP). bb_frame is held high from inside the
   // reset, so the first edge that counts after the release records, and the first word leaves exactly 8 cycles
-  // after it. Every lane's words come back in order; the first reads return what the buffer kept.
+  // after it. The held word is the first written after that frame, so tick D reads it from W0, and the lane's
+  // next words follow it with the dropped ones missing. The reads before tick D return what the buffer kept.
+  //
+  // The held word is the one whose handshake is open when the reset is asserted, or else the next one. In the
+  // tick of the assertion the lane's word c + T is due, so the held word is c + T or c + T + 1.
   task automatic run_core_reset();
     longint release_edge;
+    longint reset_tick;
+    int     c_before [LANES];
     two_phases = 1'b1;
     steps::start("top_workload", 4, no_delays, 5);
     steps::wait_ticks(5);
     @(negedge core_clk);
+    reset_tick = tick_now();
+    for (int lane = 0; lane < LANES; lane++) begin
+      c_before[lane] = lane_c[lane];
+      held_index[lane] = -1;
+    end
     core_rst_n = 1'b0;
     core_reset_edges = 0;
     reads_expected = 1'b0;
@@ -1961,9 +1980,25 @@ module fribourg_ddc_tb;
     next_frame_edge = -1;
     if (frame_edge != release_edge + 3)
       fail("the frame after the core reset was not taken");
-    for (int lane = 0; lane < LANES; lane++)
-      steps::add_region(lane, -1000, delay[lane] + 1, KIND_ANY, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      steps::add_region(lane, -1000, delay[lane] - 1, KIND_ANY, 0);
+      steps::add_region(lane, delay[lane], delay[lane], KIND_HELD, 0);
+    end
     steps::wait_locked(delay[0] + 40, "after the core reset");
+    note($sformatf("core reset asserted in tick %0d", reset_tick));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (held_index[lane] < 0)
+        fail($sformatf("lane %0d: the word read at tick %0d after the core reset is no single word of the lane",
+                       lane, delay[lane]));
+      if (held_index[lane] < c_before[lane] + reset_tick || held_index[lane] > c_before[lane] + reset_tick + 1)
+        fail($sformatf("lane %0d held word %0d in the core reset, expected word %0d or %0d", lane, held_index[lane],
+                       c_before[lane] + reset_tick, c_before[lane] + reset_tick + 1));
+      if (lane_c[lane] <= held_index[lane])
+        fail($sformatf("lane %0d: word %0d follows its held word %0d, expected a later one after the drops", lane,
+                       lane_c[lane] + 1, held_index[lane]));
+      note($sformatf("lane %0d held word %0d through the core reset and dropped %0d", lane, held_index[lane],
+                     lane_c[lane] - held_index[lane]));
+    end
     if (first_transfer_edge != frame_edge + 8)
       fail($sformatf("the first word after the core reset left %0d cycles after the frame, expected 8",
                      first_transfer_edge - frame_edge));
@@ -2215,7 +2250,7 @@ module fribourg_ddc_tb;
   //                       without old samples (R6, S6)
   // underflow             smallest delay and a late lane: zeros, UNDERFLOW and DRIFT (R6)
   // core_reset            core reset alone in traffic for three words, frames and ready ignored in it, frame on
-  //                       the first edge that counts, held words taken, DROP in every lane
+  //                       the first edge that counts, each held word read first from W0, DROP in every lane
   // ring_reset            ring reset alone in traffic, defaults read back, settings applied again
   // ring_access           top and lane registers over the ring, BADADDR, BUSY, pass-through (S3)
   // test_mode             scan load, capture with every reset held and unload, first access after each reset

@@ -53,6 +53,7 @@ module ddc_lane_tb;
   localparam int ADDR_CTRL = 8'h00;
   localparam int ADDR_DC_SHIFT = 8'h01;
   localparam int ADDR_TL_GAIN = 8'h02;
+  localparam int ADDR_TL_STEP_LO = 8'h03;
   localparam int ADDR_CARRIER_EN = 8'h05;
   localparam int ADDR_APPLY = 8'h06;
   localparam int ADDR_STATUS = 8'h07;
@@ -997,7 +998,30 @@ module ddc_lane_tb;
     steps::wait_words(66, 70 * WORD_EDGES);
     ring_controller::wait_apply_closed(case_edge() + 70 * WORD_EDGES, "after the reload");
 
-    // the second case's word-64 settings go in before the reset
+    // A TL_STEP loads at the next boundary. The loop is closed, so the step is unused and the first case's words
+    // stay as they are. The reset must return the shadow to TL_STEP 0, which the second case's model takes for
+    // its NCO phase until its own loop closes at word 64.
+    begin
+      setting_t step[$];
+      int boundary;
+      int id;
+      boundary = (int'(case_edge() / WORD_EDGES) / 64 + 1) * 64;
+      step.push_back('{edge_at: boundary * WORD_EDGES, segment: 0, word: boundary, addr: ADDR_TL_STEP_LO,
+                       data: 16'h1000});
+      ring_controller::write_settings(step, "TL_STEP before the reset");
+      steps::wait_case_edge((boundary - 50) * WORD_EDGES);
+      ring_controller::ring_send(1'b1, LANE_HOP, ADDR_APPLY, 1, id);
+      ring_controller::ring_wait(id);
+      if (packet_lost[id % PACKET_SLOTS] || packet_status[id % PACKET_SLOTS] != ACK)
+        fail($sformatf("APPLY of TL_STEP gave status %0d, lost %0d", packet_status[id % PACKET_SLOTS],
+                       packet_lost[id % PACKET_SLOTS]));
+      ring_controller::wait_apply_closed((boundary + 8) * WORD_EDGES, "TL_STEP before the reset");
+      if (case_edge() < boundary * WORD_EDGES)
+        fail($sformatf("TL_STEP loaded before its boundary, word %0d", boundary));
+      note($sformatf("TL_STEP %05h loaded at word %0d", 16'h1000, boundary));
+    end
+
+    // the second case's word-64 settings go in before the reset, TL_STEP back at 0 among them
     begin
       setting_t changes[$];
       steps::first_settings(second, changes);
@@ -1579,7 +1603,8 @@ module ddc_lane_tb;
   // drift               symbol timing drifting by several words with the loop closed, exact words (R2, S1)
   // fullscale           full-scale input, CIC output bits (R9)
   // saturation          full-scale reversals, every limit of the DC loop, mixers, filters and loop filter
-  // lane_reset          lane reset alone with a handshake open, then a new case from edge 0
+  // lane_reset          lane reset alone with a handshake open and a TL_STEP in the shadows, then a new case
+  //                     from edge 0 with the step back at 0
   // ring_reset          ring reset alone, defaults read back, zero words, settings applied again (R5)
   // ring_access         register map, BADADDR, BUSY with an apply open in reset or with a stopped clock,
   //                     pass-through (S3)

@@ -624,8 +624,9 @@ ci-flow:
 	echo; echo "ci-flow in $(BUILD):"; cat $(BUILD)/ci-flow.txt; exit $$failed
 
 # BENCHES AND CASES
-# The benches, their mutants and the design descriptions are judged by the sign-off command at
-# each level. Its verdict is PARTIAL (or OPEN where a miss is pending) when all that ran passed.
+# The benches, their mutants, the planted faults of tests/faults and the design descriptions are
+# judged by the sign-off command at each level. Its verdict is PARTIAL (or OPEN where a miss is
+# pending) when all that ran passed.
 # $(call signoff_only,level,checks)
 define signoff_only
 	@mkdir -p $(BUILD)/signoff
@@ -638,7 +639,7 @@ define signoff_only
 	test $$status -eq 0 && echo "$$verdict" | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN) '
 endef
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,faults
 SIGNOFF_JOBS ?= 8
 
 bench:

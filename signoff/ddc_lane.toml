@@ -125,3 +125,9 @@ to_ns = "load_to_ns"
 top = "ddc_lane_tb"
 files = ["tb/ddc_lane_tb.sv"]
 plusargs = ["+test=scan_capture"]
+
+# FAULTS
+# One-line faults that the bench must catch on their own.
+[[fault]]
+patch = "tests/faults/tl_step_kept_in_lane_reset.patch"
+fails = "bench"

@@ -175,3 +175,9 @@ plusargs = ["+test=short_lane_reset"]
 [[mutants.keep]]
 module = "ddc_lane"
 reason = "hardened lane, mutated and caught at its own level by the lane bench"
+
+# FAULTS
+# One-line faults that the bench must catch on their own.
+[[fault]]
+patch = "tests/faults/word_ack_high_in_core_reset.patch"
+fails = "bench"

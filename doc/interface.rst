@@ -643,7 +643,10 @@ Where requests meet
        hold-off is taken.
    * - Core reset during an open word handshake
      - The lane keeps its word and request, and drops later words (DROP). After
-       release the held word is captured.
+       release the held word is captured. With ``bb_frame`` on the first edge
+       that counts, the held word is the lane's first word after that frame,
+       so it is written on W0 + s like a rejoining word, and the lane's next
+       word follows it on the next entry.
    * - New word while the handshake is open
      - The new word is dropped and DROP is set.
    * - Idle exit while the handshake is open

@@ -468,3 +468,77 @@ on strobes of slot 0, so the carrier gates would close within a word of entering
 than two word periods later. We expect that to cut the MAC of the last word before idle, and
 have not yet found why no run of the bench sees it. The benches are locked for this release,
 so no run was added; the survivor is listed in the README's weaknesses.
+
+Two one-line faults that every run passed (benches-12)
+======================================================
+
+Two faults, each a single line of RTL, passed every bench run at both levels, so CI passed
+with either of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Fault
+     - What it does
+     - Why no run saw it
+   * - ``rtl/top/lane_receiver.v``: ``word_ack`` set to 1 instead of 0 while the core
+       is in reset
+     - Each lane sees the acknowledge, drops the request of the word that it holds and takes
+       no new word until the release, so the held word never reaches the buffer.
+     - ``core_reset`` accepted any value in the first D + 2 ticks after the release. The held
+       word is read at tick D, where the fault leaves a zero word, and DROP is set either way.
+   * - ``rtl/lane/lane_registers.v``: the TL_STEP shadow left out of the shadow reset
+     - A lane or ring reset leaves the old step in the NCO while the loop is open, so the
+       sampling phase moves until the next load, where Plan, section Resets, holds it.
+     - No run had a nonzero TL_STEP shadow when a reset came. Only ``lane_phase_steps`` sets
+       a step, and it is never reset.
+
+Both runs now check what was missing:
+
+- ``core_reset`` (top) accepts any value only before tick D. At tick D each lane must read a
+  word of its own sequence, the word that it held through the reset: c + T or c + T + 1,
+  where c is the lane's first word after the frame before the reset and T the tick in which
+  the reset is asserted. The lane's next word must come after it, past the dropped ones.
+  All eight lanes read word 81 there (T = 79, c = 1) and drop words 82 to 84.
+- ``lane_reset`` (lane) loads TL_STEP 0x01000 at word 128 of ``lane_workload``. Its loop is
+  closed, so the step is unused and the case's words do not change. The step goes back to 0
+  in the ring registers with the second case's settings, and the lane is reset with a
+  handshake open after 181 words. ``lane_after_reset`` is the model's case from a fresh
+  reset, whose NCO phase holds until its loop closes at word 64, so every word from word 64
+  on depends on the shadow having gone back to 0.
+
+Each fault stands as a patch in ``tests/faults``, named under ``[[fault]]`` in the level's
+sign-off configuration with ``fails = "bench"``, and ``make bench`` (so CI) now runs the
+command's faults check with lock, design, bench and mutants. The check plants the patch in a
+copy of the project and wants an item of the bench check to go from pass to fail.
+
+.. code-block:: text
+
+   faults-old-1 (benches of f9c385f, with the two entries)
+     ddc_lane      FAIL  faults  fail tl_step_kept_in_lane_reset: no item of bench went from pass to fail
+     fribourg_ddc  FAIL  faults  fail word_ack_high_in_core_reset: no item of bench went from pass to fail
+   benches-12 (make bench at 61e4dad)
+     ddc_lane      PASS  faults  caught by bench:run/test=lane_reset: BENCH FAIL lane_reset at 10983.6 ns:
+                   lane_after_reset word 64 at edge 2644 is 00000000f9ca02fd00000000f9fe0327,
+                   expected 00000000f992031c00000000f9cb0346
+     fribourg_ddc  PASS  faults  caught by bench:run/test=core_reset: BENCH FAIL core_reset at 6655.5 ns:
+                   lane 0 tick 4 read 00000000000000000000000000000000, expected the word that the lane held
+
+In benches-12 the benches pass (17 of 17 items in the lane, 25 of 25 at the top) and the
+mutant figures are unchanged: the lane catches 30 of 30 and 19 of 20 control mutants, with
+112 surviving, and the top 28 of 30 and 20 of 20, with 7 and 10 surviving. ``make bench``
+took 17.8 minutes on six jobs, beside a build of both layouts for most of it. The faults check
+took 69 s in the lane and 388 s at the top, whose copy of the project took in the 6 GB of
+layouts in build/. In an earlier run of the same benches on eight jobs, before the layouts
+were built, it took 44 s and 70 s, and ``make bench`` 10.7 minutes; CI runs it in that state.
+
+What the two runs still leave out:
+
+- TL_STEP through a ring reset is tested with a zero step only. The shadows' ring-reset path
+  is the same reset as the lane's, but a fault that kept the step through a ring reset alone
+  would pass. A case with an open loop and a step across a ring reset needs the model to
+  follow the held phase, which it does not do.
+- The held word's index is bounded to c + T or c + T + 1 rather than fixed, because which of
+  the two is held depends on where the assertion falls against the lane's word. In this run it
+  is c + T + 1 in every lane, so a fault that put word c + T there instead would pass.

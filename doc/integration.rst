@@ -22,7 +22,9 @@ of the project's own on the same build (``flat-11``, ``scan-11``,
 with its shift mode timed on the lane's shift views (``signoff-top-13`` and,
 under the release bars, ``release-top-4``; ``runs/shift_views.rst``). The
 lane's layout is release 1.3's byte for byte, so its release run
-``release-lane-4`` stands. A row that names an older run gives a figure that
+``release-lane-4`` stands. After two checks were added to the benches, both
+levels were built again with the same final DEFs and signed off whole
+(``signoff-lane-13``, ``signoff-top-14``), with the same figures. A row that names an older run gives a figure that
 was not measured again, and says from which release it comes.
 
 What changed for the chip team after release 1.3:
@@ -59,13 +61,13 @@ What changed for the chip team in release 1.3:
      - Verdict
      - Run
    * - ``ddc_lane``
-     - SIGNOFF PASS in the normal run (28 checks) and, on the same layout,
-       under the release bars (27 checks, lock not applicable in a clone)
-     - ``signoff-lane-12``, ``release-lane-4``
-   * - ``fribourg_ddc``
      - SIGNOFF PASS in the normal run (29 checks) and, on the same layout,
+       under the release bars (27 checks, lock not applicable in a clone)
+     - ``signoff-lane-13``, ``release-lane-4``
+   * - ``fribourg_ddc``
+     - SIGNOFF PASS in the normal run (31 checks) and, on the same layout,
        under the release bars (30 checks)
-     - ``signoff-top-13``, ``release-top-4``
+     - ``signoff-top-14``, ``release-top-4``
    * - Both levels timed as one design
      - flat timing PASS in func and shift mode at SS and FF (func setup
        +17.35 ps at SS, hold +9.37 ps at FF; shift hold +23.60 ps at SS,

@@ -533,6 +533,19 @@ took 69 s in the lane and 388 s at the top, whose copy of the project took in th
 layouts in build/. In an earlier run of the same benches on eight jobs, before the layouts
 were built, it took 44 s and 70 s, and ``make bench`` 10.7 minutes; CI runs it in that state.
 
+Both levels were then built again at 918b02c (final DEFs equal to those of signoff-lane-12
+and signoff-top-13) and signed off whole with the new benches. The command's gate-level
+simulation runs every run of the design lists, ``lane_reset`` and ``core_reset`` among them,
+on the synthesized and the final netlists:
+
+.. code-block:: text
+
+   signoff-lane-13  PASS  gatesim  24 of 24;  PASS  faults  1 of 1;  PASS  record  21 of 21
+                    SIGNOFF PASS ddc_lane: 29 passed; not applicable: frozen, macros, antenna,
+                    rebuilt, levels
+   signoff-top-14   PASS  gatesim  24 of 24;  PASS  faults  1 of 1;  PASS  record  21 of 21
+                    SIGNOFF PASS fribourg_ddc: 31 passed; not applicable: frozen, antenna, rebuilt
+
 What the two runs still leave out:
 
 - TL_STEP through a ring reset is tested with a zero step only. The shadows' ring-reset path

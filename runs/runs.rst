@@ -1373,6 +1373,51 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - 5 passed, 0 failed in 12.9 minutes; the top's early run passes constrained, 19 of 19
+   * - ``faults-old-1``
+     - f9c385f's benches with 61e4dad's two ``[[fault]]`` entries
+     - sign-off, faults, both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL at both levels: neither one-line fault turns an item of the bench from pass to fail (``benches.rst``)
+   * - ``benches-12``
+     - 61e4dad
+     - sign-off, lock design bench mutants faults (``make bench``), six jobs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 17 of 17 and 25 of 25; mutants unchanged (lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20); faults PASS, caught by lane_reset and core_reset
+   * - ``signoff-lane-13``
+     - 918b02c, the build of 8964031 made again (final DEFs equal to the pictures' records)
+     - sign-off, normal
+     - +17.3 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS ddc_lane, 29 passed, faults 1 of 1, gatesim 24 of 24, record 21 of 21; IR 0.33%, power_mw=14.679; 22 minutes
+   * - ``signoff-top-14``
+     - 918b02c, the same build
+     - sign-off, normal
+     - +65.4 (FF)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS fribourg_ddc, 31 passed, faults 1 of 1, gatesim 24 of 24, record 21 of 21, levels read signoff-lane-13; IR 0.96%, power_mw=189.13; the figures of signoff-top-13; 141 minutes, the routing check last (8,092 s), which checked two of its tiles again in parts
+   * - ``ci-17``
+     - 918b02c, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 25.8 minutes, its first 17 beside signoff-top-14; bench 573 s with the faults check, which passes at both levels
 
 Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, 1e99307, f63cbb1 and
 73d0daa, named in the rows above and in the run records, belonged to a development history

@@ -27,6 +27,15 @@ Every figure below comes from those runs unless its row names another. The lane'
 byte for byte, so its release run (release-lane-4) still stands. Release 1.2 is commit 63130dd
 (`runs/release_1_2.rst`) and stays buildable from its commit.
 
+After that the benches gained two checks, each for a one-line fault of the RTL that every run had passed
+(`runs/benches.rst`). `core_reset` now wants each lane's held word read first from W0 after a core reset, and
+`lane_reset` resets the lane with a TL_STEP in its shadows, which must go back to 0. Both faults stand as
+patches in `tests/faults`, and the sign-off command's faults check, which CI runs, wants each of them caught
+(faults-old-1 fails on the earlier benches, benches-12 passes). The RTL did not change. Both levels were built
+again at 918b02c, with final DEFs equal to those of signoff-lane-12 and signoff-top-13, and signed off whole
+with the new benches (signoff-lane-13, signoff-top-14), with the same figures. The release-bar runs
+(release-lane-4, release-top-4) were made with the earlier benches.
+
 Release 1.3 changes the lane's RTL to save power: its once-per-input registers now sit behind clock gates,
 and the CIC's comb delays are a ring of ten gated entries (290c849, `runs/power_recovery.rst`, plan section
 Power budget). The lane's full load in sign-off's power check at TT falls from 21.19 to 14.68 mW. The top's
@@ -34,10 +43,12 @@ baseband stream control no longer leaves its credit and pending registers open t
 (9bc140d), and the hand-off's SDCs source nothing (`runs/handoff.rst`). A new check compares the lane's views
 with flat timing (`runs/view_timing.rst`); it fails, and the miss is listed below.
 
-- The lane is signed off: **SIGNOFF PASS ddc_lane** in the normal run (signoff-lane-12, 28 checks) and under
+- The lane is signed off: **SIGNOFF PASS ddc_lane** in the normal run (signoff-lane-13, 29 checks, and
+  signoff-lane-12 with the earlier benches) and under
   the release bars in release 1.3 (release-lane-4, 27 checks; lock is not applicable in a clone).
-- The top is signed off: **SIGNOFF PASS fribourg_ddc** in the normal run (signoff-top-13, 29 checks) and
-  under the release bars on the same build (release-top-4, 30 checks, record 21 of 21). Its shift mode is
+- The top is signed off: **SIGNOFF PASS fribourg_ddc** in the normal run (signoff-top-14, 31 checks, and
+  signoff-top-13 with the earlier benches) and under the release bars on the same layout with the earlier
+  benches (release-top-4, 30 checks, record 21 of 21). Its shift mode is
   timed at the kit's corners WC, TC and BC (the SS, TT and FF libraries) with the lane's shift views, and its
   func mode at SS, TT and FF with the func views. Up to signoff-top-11 both modes read the func views, and
   constrained stood open on two rows of the pending list in shift mode, which blamed the command; the cause
@@ -88,8 +99,8 @@ model and cases.
 | Idle over full-load power | at most 15% | routed lane 9.6% (1.162 mW over 12.094 mW at SS), routed top with its eight lanes 14.0% (13.531 mW over 96.807 mW at SS, SRAMs apart), on sign-off's netlists and SPEFs; the ratio rose from 7.2% and 10.3% (power-5) as full load fell | power-8 |
 | Static IR drop | 0.75% in the lane, 2.25% at the top | lane 0.33%, top 0.96% (an estimate with each SRAM at 5 mW), each bump fed over a 16 um pad on its pair of M9 straps | signoff-lane-12, signoff-top-13 |
 | Equivalence | netlists equal to the RTL | sign-off's equivalence passes at both levels; both levels' own proofs run with unknowns free | signoff-lane-12, signoff-top-13, equiv-lane-2, equiv-top-1 |
-| Bench mutants | 26 of 30 and 14 of 20 at each level | lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the same by the design lists alone, which bind at a release | signoff-lane-12, signoff-top-13 |
-| Bench coverage | 90% of RTL lines and branches at each level | lane 100% and 99.8%, top 97.8% and 96.0%, the same by the design lists alone | signoff-lane-12, signoff-top-13 |
+| Bench mutants | 26 of 30 and 14 of 20 at each level | lane 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the same by the design lists alone, which bind at a release; the two planted faults of `tests/faults` are caught (faults check) | signoff-lane-13, signoff-top-14 |
+| Bench coverage | 90% of RTL lines and branches at each level | lane 100% and 99.8%, top 97.8% and 96.0%, the same by the design lists alone | signoff-lane-13, signoff-top-14 |
 | Four-state reset check | no control output unknown after reset | pass at both levels in CI | ci-13 |
 | Scan shift | a pattern through every chain | pass on sign-off's final netlists of the lane, the top and the whole hierarchy: 4 chains, 78,559 scan flops through all eight lanes | scan-11 |
 | Hand-off views | built and read back | GDS, LEF, Liberty in both modes at SS TT FF, netlist and SPEF of both levels, read back: pass; an SDC for each level, mode and corner that sources nothing, read without the sign-off command's helper, same timing as the project's SDC at every endpoint | handoff-9 |
@@ -112,7 +123,7 @@ Each stands in `signoff/pending` where it has a key.
   views themselves have not been changed.
 - Known weaknesses:
   - Surviving mutants: lane 112 (control; `idle_mode & take` in the sequencer's carrier drain, a draw of the
-    changed lane RTL that no run sees, for a reason not yet found; the benches are locked) and top 7 and 10 (all), which `runs/benches.rst` argues
+    changed lane RTL that no run sees, for a reason not yet found) and top 7 and 10 (all), which `runs/benches.rst` argues
     equivalent or power-only; no proof was completed for them.
   - The changed top RTL (9bc140d) moved synthesis's latest path to `bb_ready` and the read mux's output
     register (6 ps estimated, 52 ps in release 1.2's netlist); laid out in release 1.3, that path had +54.4 ps
@@ -133,6 +144,11 @@ Each stands in `signoff/pending` where it has a key.
     late end (layout-checks-18). The SRAM aim of 18 ps is the mean shift measured on one layout (top-route-6),
     and every allowed padding buffer adds about 26 ps at an SRAM gate, so u_sram3 and u_sram5 have no stage
     and stay 17.2 and 14.8 ps early against the 20 ps tolerance (`runs/hold_off.rst`).
+  - TL_STEP going back to 0 is tested through a lane reset only (`lane_reset`). A fault that kept the step
+    through a ring reset alone would pass, because the model can't follow a phase held from a ring reset with
+    the loop open.
+  - `core_reset` bounds each lane's held word to two indices, c + T and c + T + 1, by the tick T of the
+    assertion. In the run it is c + T + 1 in every lane, so a fault that put word c + T there would pass.
   - `short_lane_reset` tries four pulse positions against core_clk, none nearer to an edge than 20 ps, and
     ends every pulse at the same point of the lane's word.
   - The top bench's `core_reset` run stops in the four-state simulator with an unknown `bb_data`, because the
@@ -147,7 +163,7 @@ Each stands in `signoff/pending` where it has a key.
 
 ## Use
 
-    make test          # what CI runs: case check, benches and mutants, coverage, four-state reset check,
+    make test          # what CI runs: case check, benches, mutants and planted faults, coverage, four-state reset check,
                        # lane flow to placement, equivalence, early sign-off of both levels, floorplan
                        # checks, lane scan shift and the bad cases of the own checks
     make final-top     # both levels from synthesis to routed GDS, the top through its ECO stage

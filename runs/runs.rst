@@ -1418,6 +1418,15 @@ threads gave the same routed DEF byte for byte.
      - n/a
      - n/a
      - 5 passed, 0 failed in 25.8 minutes, its first 17 beside signoff-top-14; bench 573 s with the faults check, which passes at both levels
+   * - ``ci-18``
+     - eb2995f, fresh clone, empty HOME
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed, 0 failed in 29.3 minutes on an idle machine (bench 718 s, ci-flow 662 s, coverage 292 s); ci-16 took 12.9 minutes on the machine before this one
 
 Commits a6afa75, 33eaf93, ee347ce, 157c46f, f2c565d, a8e65cc, 1e99307, f63cbb1 and
 73d0daa, named in the rows above and in the run records, belonged to a development history
